@@ -1,0 +1,470 @@
+Griffon-BRE interface
+=====================
+
+Griffon-BRE takes one complex sample per cycle of ``clk``, searches every
+slot of the TDMA frame in ``BRANCHES`` frequency branches, and returns lock
+and fine records on a valid/ready link. Software configures it through a
+request/acknowledge register port on ``ctl_clk``. The processing behind the
+records is defined in the plan (section "Signal processing"); this note gives
+what is seen at the ports.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 137 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - ``clk`` domain reset, active low
+   * - ``ctl_clk``
+     - in
+     - 1
+     -
+     - control clock, 50 MHz, asynchronous to ``clk``
+   * - ``ctl_rst_n``
+     - in
+     - 1
+     - async
+     - ``ctl_clk`` domain reset, active low
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 8, 8
+     - ``clk``
+     - two's complement sample, one every cycle
+   * - ``acq_req``
+     - in
+     - 1
+     - ``clk``
+     - search request level; an accepted rising edge starts or restarts a search
+   * - ``rec_valid``
+     - out
+     - 1
+     - ``clk``
+     - record presented
+   * - ``rec_ready``
+     - in
+     - 1
+     - ``clk``
+     - record taken when high together with ``rec_valid``
+   * - ``rec_data``
+     - out
+     - 64
+     - ``clk``
+     - lock or fine record
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``ctl_clk``
+     - register access request
+   * - ``cfg_we``
+     - in
+     - 1
+     - ``ctl_clk``
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 8
+     - ``ctl_clk``
+     - register index
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``ctl_clk``
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``ctl_clk``
+     - access done
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``ctl_clk``
+     - read data, valid while ``cfg_ack`` is high after a read
+   * - ``mbist_en``
+     - in
+     - 1
+     - ``clk``
+     - memory BIST request level
+   * - ``mbist_done``
+     - out
+     - 1
+     - ``clk``
+     - BIST finished
+   * - ``mbist_fail``
+     - out
+     - 1
+     - ``clk``
+     - a macro failed BIST, valid while ``mbist_done`` is high
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - scan test; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - both
+     - scan chains 0 to 14 on ``clk``, chain 15 on ``ctl_clk``
+
+``smp_i``, ``smp_q``, ``acq_req`` and ``mbist_en`` are sampled by registers
+at the pins. ``rec_ready`` is used in the cycle in which it is presented.
+Outputs come straight from registers. ``test_mode``, ``scan_en`` and
+``mbist_en`` are 0 in functional operation.
+
+Sample timing
+-------------
+
+A search counts its samples from 0. If the rising edge of ``acq_req`` that
+starts the search is first sampled high at rising edge E of ``clk``, sample 0
+is the one on ``smp_i`` and ``smp_q`` at edge E + 2, and sample n the one at
+edge E + 2 + n. Every cycle carries a sample; there is no valid signal.
+
+Search control
+--------------
+
+The ``clk`` domain accepts a rising edge of ``acq_req`` (0 at one edge, 1 at
+the next) only when it is ready and ``mbist_en`` is low.
+
+- **Start.** An accepted edge starts a search on the active configuration. A
+  commit that has arrived and is not applied yet is applied first. The search
+  number steps by one (modulo 64) and is carried by every record of the
+  search.
+- **Restart.** An accepted edge during a search, or while the engine drains,
+  cancels all work of the old search. Records of the old search that are
+  queued are discarded, except a record already presented on ``rec_data``,
+  which stays until it is taken. Every later record belongs to the new search.
+- **Fall of acq_req.** A fall closes the open window without a result.
+  Windows that are complete still give their lock records, fine estimates and
+  history writes; this is the drain. A window is complete when its last
+  sample and the sample after it were both taken with ``acq_req`` high. The
+  engine is idle once the drain has finished.
+- **Ready after reset.** After a ``clk`` reset the edge detector holds its
+  previous value at 0 until the configuration reload is done. An ``acq_req``
+  that is high at that point, or rose during the reset or the reload, starts
+  a search.
+- **Memory BIST.** While ``mbist_en`` is high no edge is accepted and the
+  previous value follows ``acq_req``, so a search after BIST needs a new
+  rising edge.
+
+Record link
+-----------
+
+``rec_valid``, ``rec_ready`` and ``rec_data`` follow the usual valid/ready
+rules. A record is taken at a rising edge at which both are high.
+``rec_valid`` never falls and ``rec_data`` never changes without a transfer,
+except at a ``clk`` reset. ``rec_ready`` may be held low for any time.
+
+Every detection gives one lock record and, unless the fine estimator's read
+stage is busy, one fine record. The lock records of a search leave in the
+order of their windows, and so do its fine records. Behind the presented
+record there is a two-entry lock buffer and a four-entry fine FIFO. A waiting
+lock record is always presented before a waiting fine record, so the
+interleaving of the two kinds is free. A record that finds its queue full is
+dropped and counted (LOCK_DROPS, FINE_DROPS). With ``rec_ready`` held high
+no record is ever dropped.
+
+Lock record latency: with ``rec_ready`` high, the lock record of a window is
+on ``rec_data`` with ``rec_valid`` high at most 15 cycles after the cycle in
+which the window's last sample is on ``smp_i`` and ``smp_q``.
+
+Lock record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 63:62
+     - kind
+     - ``01``
+   * - 61:56
+     - search
+     - search number
+   * - 55:47
+     - slot
+     - slot of the window, 0 to S-1
+   * - 46:38
+     - offset
+     - offset of the peak in the slot, 0 to W-1
+   * - 37:35
+     - branch
+     - branch of the peak
+   * - 34
+     - locked
+     - 1 when votes is 3 or 4
+   * - 33:31
+     - votes
+     - frames, 1 to 4, among this one and the three before whose peak matches
+   * - 30:18
+     - frame
+     - frame number since the start of the search, modulo 8192
+   * - 17:0
+     - metric
+     - metric of the peak, unsigned
+
+Fine record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 63:62
+     - kind
+     - ``10``
+   * - 61:56
+     - search
+     - search number
+   * - 55:47
+     - slot
+     - as in the lock record
+   * - 46:38
+     - offset
+     - as in the lock record
+   * - 37:35
+     - branch
+     - as in the lock record
+   * - 34:27
+     - timing
+     - fractional timing, signed, units of 1/128 sample
+   * - 26:15
+     - frequency
+     - signed angle over 32 samples, units of 2 pi/4096
+   * - 14:3
+     - phase
+     - signed carrier phase at the unique word, units of 2 pi/4096
+   * - 2:0
+     - frame
+     - frame number, modulo 8
+
+Register port
+-------------
+
+Each access is a four-phase handshake on ``ctl_clk``. The requester raises
+``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable and keeps
+them so until ``cfg_ack`` rises. The block raises ``cfg_ack`` at least one
+cycle after it samples ``cfg_req`` high, with ``cfg_rdata`` valid for a read.
+The requester then drops ``cfg_req``, and the block drops ``cfg_ack`` after it
+samples ``cfg_req`` low. ``cfg_rdata`` is 0 while ``cfg_ack`` is low. A write
+takes effect in the cycle in which ``cfg_ack`` rises, so a read that follows
+returns the written value. Accesses are serial, so two of them never meet.
+
+Registers
+---------
+
+Indices not listed read 0 and ignore writes; their access is acknowledged.
+Bits not listed read 0. Reset values apply after ``ctl_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x47420106
+     - [31:16] 0x4742, [15:8] version 1, [7:0] ``BRANCHES``
+   * - 0x01
+     - COMMIT
+     - W, RO
+     - 0
+     - write with bit 0 set: commit; read [0] COMMIT_BUSY, [1] CLK_READY
+   * - 0x02
+     - FRAME
+     - RW
+     - 0x02000080
+     - [8:1] W/2 (slot length W, 128 to 320, bit 0 reads 0), [25:16] S (slots, 4 to 512)
+   * - 0x03
+     - THRESHOLD
+     - RW
+     - 0x10000
+     - [17:0] detection threshold on the metric
+   * - 0x04
+     - NCO_START
+     - RW
+     - 0
+     - [31:0] frequency word of branch 0, turns per sample times 2^32
+   * - 0x05
+     - NCO_SPACING
+     - RW
+     - 0
+     - [31:0] frequency word between adjacent branches
+   * - 0x06
+     - QUANT
+     - RW
+     - 8
+     - [3:0] right shift ahead of the 3-bit quantizer
+   * - 0x07
+     - UW_I
+     - RW
+     - 0
+     - [31:0] bit j is 1 where symbol j of the unique word has a negative I
+   * - 0x08
+     - UW_Q
+     - RW
+     - 0
+     - [31:0] bit j is 1 where symbol j has a negative Q
+   * - 0x10
+     - ENGINE
+     - RO
+     - 0
+     - [5:0] search number, [8] search running or draining, [9] commit waiting in the ``clk`` domain,
+       [10] mbist_done, [11] mbist_fail, [BRANCHES+19:16] BIST fail per macro, buffers of branches 0 to
+       ``BRANCHES``-1 first, then history macros 0 to 3 (bits 25:16 at 6 branches), valid while mbist_done is high
+   * - 0x11
+     - LOCKS
+     - RO
+     - 0
+     - [15:0] lock records made, modulo 2^16
+   * - 0x12
+     - FINES
+     - RO
+     - 0
+     - [15:0] fine records made
+   * - 0x13
+     - FINE_BUSY
+     - RO
+     - 0
+     - [15:0] detections that found the fine estimator's read stage busy
+   * - 0x14
+     - LOCK_DROPS
+     - RO
+     - 0
+     - [15:0] lock records dropped on a full buffer
+   * - 0x15
+     - FINE_DROPS
+     - RO
+     - 0
+     - [15:0] fine records dropped on a full FIFO
+
+Symbol j of the unique word is sent j symbols after symbol 0, so symbol 31 is
+the last. Values of W or S outside their ranges give undefined results.
+
+COMMIT_BUSY is 1 from the commit write until the ``clk`` domain holds the
+committed set, and also while a reload after a ``clk`` reset is in flight or
+waits for the ``clk`` domain to leave reset. A commit written then is
+ignored. CLK_READY is a synchronized copy of the ``clk`` domain's
+ready flag. Both are live.
+
+Registers 0x10 to 0x15 are a snapshot of ``clk`` domain state that the
+register file refreshes continuously over a handshake; a value is at most
+about 12 ``ctl_clk`` cycles old while both domains run. While the ``clk``
+domain is in reset the snapshot keeps its last value. The counters count
+from the last ``clk`` reset.
+
+Configuration commit
+--------------------
+
+The ``clk`` domain runs on an active configuration (W, S, THRESHOLD,
+NCO_START, NCO_SPACING, QUANT, UW_I, UW_Q). A write to the registers does not
+change it. A commit copies the registers into a committed set in the
+``ctl_clk`` domain, which changes at no other time, and sends that set to a
+waiting set in the ``clk`` domain. The waiting set becomes active as soon as
+the engine is idle, or at the next accepted rising edge of ``acq_req``,
+whichever comes first. A search therefore runs on one configuration from
+start to end, and the records of a search follow the set that was active when
+it started.
+
+- A commit written while COMMIT_BUSY is 1 is ignored, so software reads
+  COMMIT_BUSY as 0 before every commit.
+- A register write during a transfer changes the registers only; the set in
+  flight is unchanged.
+- A commit that arrives during a search waits; a second arrival replaces the
+  first. A commit arrives in the cycle in which the waiting set is loaded; an
+  accepted ``acq_req`` edge in that cycle or later applies it.
+
+Resets
+------
+
+``rst_n`` and ``ctl_rst_n`` are asserted asynchronously and released through
+a synchronizer in their own domain. No port accepts a transfer while the
+logic behind it is in reset.
+
+A reset of the ``clk`` domain alone:
+
+- clears the search, the record queues and the counters, drops ``rec_valid``
+  and ``mbist_done``, and sets the search number to 0;
+- once it ends, reloads the committed set from the ``ctl_clk`` domain over the
+  commit crossing and makes it active. CLK_READY rises when the reload is
+  done, and only then is ``acq_req`` accepted (see "Ready after reset"). The
+  reload waits while the ``ctl_clk`` domain is in reset.
+
+A reset of the ``ctl_clk`` domain alone:
+
+- holds ``cfg_ack`` low and returns the registers to their reset values;
+- leaves the committed set as it is, so the search goes on with its active
+  configuration and a later ``clk`` reload gets the last committed set. A
+  transfer in flight when the reset starts completes with the set it carried.
+
+The committed set has no reset of its own. When the ``ctl_clk`` domain leaves
+reset while CLK_READY is 0, as at power-up, the committed set is loaded with
+the register reset values before any reload is served.
+
+After both resets at power-up the active configuration equals the register
+reset values.
+
+Memory BIST
+-----------
+
+While ``mbist_en`` is high the search is stopped, as by a fall of
+``acq_req`` without a drain: work in flight is cancelled and only the
+presented and queued records remain. The controller then runs March C- on
+all ten macros in parallel, twice: with solid data (all 0, all 1) and with
+alternating data (0101 and 1010 across the bits of each word). At the end
+``mbist_done`` rises, ``mbist_fail`` shows whether any macro failed, and
+the ENGINE fail bits give the macro. Both outputs hold until ``mbist_en`` falls,
+and then return to 0. A fall of ``mbist_en`` before the end aborts the test.
+The memories are not used functionally in the cycle before and after each
+change of their BIST enable. The memory contents are lost.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - register write and commit
+     - serial on the port; a commit copies the registers as written before it
+   * - commit while COMMIT_BUSY
+     - the commit is ignored
+   * - commit arrival and ``acq_req`` edge in one cycle
+     - the new set is applied, then the search starts on it
+   * - commit and ``ctl_rst_n``
+     - a transfer in flight completes with its set; registers return to reset values
+   * - commit and ``rst_n``
+     - the ``clk`` domain reloads the committed set after its reset
+   * - ``acq_req`` edge and a presented record
+     - the presented record stays until taken; queued records of the old search are dropped
+   * - ``acq_req`` edge during the drain
+     - a restart
+   * - ``mbist_en`` rise during a search
+     - the search stops; records already queued still leave
+   * - ``acq_req`` edge while ``mbist_en`` is high
+     - ignored

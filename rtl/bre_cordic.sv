@@ -1,0 +1,102 @@
+// Sequential vectoring CORDIC giving the angle of a vector in units of 2 pi/4096.
+module bre_cordic (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               clear,
+  input  logic               start,
+  input  logic signed [26:0] x_in,
+  input  logic signed [26:0] y_in,
+  output logic               done,
+  output logic signed [11:0] angle
+);
+
+  logic               prerotate;
+  logic               running;
+  logic [3:0]         iteration;
+  logic signed [26:0] x;
+  logic signed [26:0] y;
+  logic [15:0]        z;            // 65536 units a turn, wraps
+  logic signed [26:0] x_shifted;
+  logic signed [26:0] y_shifted;
+  logic [15:0]        step_angle;
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prerotate <= 1'b0;
+      running <= 1'b0;
+      iteration <= '0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (clear) begin
+        prerotate <= 1'b0;
+        running <= 1'b0;
+      end else if (start) begin
+        prerotate <= 1'b1;
+        running <= 1'b0;
+      end else if (prerotate) begin
+        prerotate <= 1'b0;
+        running <= 1'b1;
+        iteration <= '0;
+      end else if (running) begin
+        iteration <= iteration + 4'd1;
+        if (iteration == 4'd13) begin
+          running <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ARCTANGENT TABLE
+  always_comb begin
+    case (iteration)
+      4'd0:    step_angle = 16'd8192;
+      4'd1:    step_angle = 16'd4836;
+      4'd2:    step_angle = 16'd2555;
+      4'd3:    step_angle = 16'd1297;
+      4'd4:    step_angle = 16'd651;
+      4'd5:    step_angle = 16'd326;
+      4'd6:    step_angle = 16'd163;
+      4'd7:    step_angle = 16'd81;
+      4'd8:    step_angle = 16'd41;
+      4'd9:    step_angle = 16'd20;
+      4'd10:   step_angle = 16'd10;
+      4'd11:   step_angle = 16'd5;
+      4'd12:   step_angle = 16'd3;
+      default: step_angle = 16'd1;
+    endcase
+  end
+
+  // ROTATION
+  assign x_shifted = x >>> iteration;
+  assign y_shifted = y >>> iteration;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      x <= x_in;
+      y <= y_in;
+      z <= '0;
+    end else if (prerotate) begin
+      if (x < 0) begin
+        x <= -x;
+        y <= -y;
+        z <= 16'h8000;
+      end
+    end else if (running) begin
+      if (y >= 0) begin
+        x <= x + y_shifted;
+        y <= y - x_shifted;
+        z <= z + step_angle;
+      end else begin
+        x <= x - y_shifted;
+        y <= y + x_shifted;
+        z <= z - step_angle;
+      end
+    end
+  end
+
+  assign angle = z[15:4];
+
+endmodule

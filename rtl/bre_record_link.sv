@@ -1,0 +1,160 @@
+// Record output register with the lock buffer and the fine FIFO behind it.
+module bre_record_link
+  import bre_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    restart,       // drop the queued records
+  input  logic                    cancel,        // drop the records arriving now
+  input  logic                    lock_valid,
+  input  logic [RECORD_WIDTH-1:0] lock_record,
+  input  logic                    fine_valid,
+  input  logic [RECORD_WIDTH-1:0] fine_record,
+  input  logic                    rec_ready,
+  output logic                    rec_valid,
+  output logic [RECORD_WIDTH-1:0] rec_data,
+  output logic                    lock_made,
+  output logic                    fine_made,
+  output logic                    lock_drop,
+  output logic                    fine_drop
+);
+
+  localparam int LOCK_DEPTH = 2;
+  localparam int FINE_DEPTH = 4;
+
+  logic [RECORD_WIDTH-1:0] lock_buffer [LOCK_DEPTH];
+  logic [1:0]              lock_count;
+  logic [RECORD_WIDTH-1:0] fine_fifo [FINE_DEPTH];
+  logic [1:0]              fine_read;
+  logic [1:0]              fine_write;
+  logic [2:0]              fine_count;
+  logic                    lock_in;
+  logic                    fine_in;
+  logic                    lock_waiting;
+  logic                    fine_waiting;
+  logic                    load;
+  logic                    present_lock_buffer;
+  logic                    present_lock_in;
+  logic                    present_fine_fifo;
+  logic                    present_fine_in;
+  logic                    lock_push;
+  logic                    fine_push;
+  logic                    lock_store;
+  logic                    fine_store;
+  logic                    lock_full;
+  logic                    fine_full;
+  logic [0:0]              lock_slot;
+  logic [RECORD_WIDTH-1:0] next_data;
+
+  // SOURCE OF THE NEXT RECORD
+  // Waiting lock records go first, then fine records, each kind in order.
+  assign lock_in = lock_valid && !cancel;
+  assign fine_in = fine_valid && !cancel;
+  assign lock_waiting = lock_count != '0;
+  assign fine_waiting = fine_count != '0;
+  assign load = (!rec_valid || rec_ready) && !restart;
+
+  assign present_lock_buffer = load && lock_waiting;
+  assign present_lock_in = load && !lock_waiting && lock_in;
+  assign present_fine_fifo = load && !lock_waiting && !lock_in && fine_waiting;
+  assign present_fine_in = load && !lock_waiting && !lock_in && !fine_waiting && fine_in;
+
+  always_comb begin
+    if (lock_waiting) begin
+      next_data = lock_buffer[0];
+    end else if (lock_in) begin
+      next_data = lock_record;
+    end else if (fine_waiting) begin
+      next_data = fine_fifo[fine_read];
+    end else begin
+      next_data = fine_record;
+    end
+  end
+
+  // QUEUE ENTRY
+  // A full queue that hands a record to the output in the same cycle has room.
+  assign lock_full = lock_count == 2'(LOCK_DEPTH) && !present_lock_buffer;
+  assign fine_full = fine_count == 3'(FINE_DEPTH) && !present_fine_fifo;
+  assign lock_push = lock_in && !present_lock_in;
+  assign fine_push = fine_in && !present_fine_in;
+  assign lock_store = lock_push && !lock_full;
+  assign fine_store = fine_push && !fine_full;
+
+  // OUTPUT REGISTER
+  // A restart keeps only the record on rec_data until it is taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_valid <= 1'b0;
+      rec_data <= '0;
+    end else if (restart) begin
+      if (rec_ready) begin
+        rec_valid <= 1'b0;
+      end
+    end else if (load) begin
+      rec_valid <= lock_waiting || lock_in || fine_waiting || fine_in;
+      rec_data <= next_data;
+    end
+  end
+
+  // LOCK BUFFER
+  assign lock_slot = 1'(lock_count - 2'(present_lock_buffer));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_count <= '0;
+    end else if (restart) begin
+      lock_count <= '0;
+    end else begin
+      lock_count <= lock_count - 2'(present_lock_buffer) + 2'(lock_store);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (present_lock_buffer) begin
+      lock_buffer[0] <= lock_buffer[1];
+    end
+    if (lock_store) begin
+      lock_buffer[lock_slot] <= lock_record;
+    end
+  end
+
+  // FINE FIFO
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine_read <= '0;
+      fine_write <= '0;
+      fine_count <= '0;
+    end else if (restart) begin
+      fine_read <= '0;
+      fine_write <= '0;
+      fine_count <= '0;
+    end else begin
+      fine_read <= fine_read + 2'(present_fine_fifo);
+      fine_write <= fine_write + 2'(fine_store);
+      fine_count <= fine_count - 3'(present_fine_fifo) + 3'(fine_store);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fine_store) begin
+      fine_fifo[fine_write] <= fine_record;
+    end
+  end
+
+  // COUNTER PULSES
+  // Registered, so that rec_ready does not reach the status counters.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_made <= 1'b0;
+      fine_made <= 1'b0;
+      lock_drop <= 1'b0;
+      fine_drop <= 1'b0;
+    end else begin
+      lock_made <= lock_in;
+      fine_made <= fine_in;
+      lock_drop <= lock_push && lock_full;
+      fine_drop <= fine_push && fine_full;
+    end
+  end
+
+endmodule

@@ -1,0 +1,37 @@
+include = "signoff/griffon_bre.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/griffon_bre/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/griffon_bre/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/griffon_bre/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/griffon_bre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/griffon_bre_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/griffon_bre_mbist.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the 16 chains are inserted by the flow after placement; the RTL ties scan_out low"
