@@ -23,11 +23,11 @@ sdc = ["constraints/griffon_bre_mbist.sdc"]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
+model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v", "tb/models/bre_sram_model.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v", "tb/models/bre_sram_model.v"]
 
 # SCAN
 [[inserted]]

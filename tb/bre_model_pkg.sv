@@ -145,6 +145,18 @@ package bre_model_pkg;
     return int'(q);
   endfunction
 
+  // Ee or El of a sum whose only nonzero term is sample (I, Q) at sample n of branch k as symbol j
+  function automatic longint lone_energy(bre_config_t c, int branch, int n, int j, int sample_i, int sample_q);
+    int y_i;
+    int y_q;
+    longint t_i;
+    longint t_q;
+    derotate(sample_i, sample_q, phase_index(c, branch, n), y_i, y_q);
+    t_i = y_i * uw_sign(c.uw_i, j) + y_q * uw_sign(c.uw_q, j);
+    t_q = y_q * uw_sign(c.uw_i, j) - y_i * uw_sign(c.uw_q, j);
+    return (t_i >>> 5) * (t_i >>> 5) + (t_q >>> 5) * (t_q >>> 5);
+  endfunction
+
   // RECORDS
   function automatic bit [63:0] lock_record(int search, int slot, int offset, int branch, int votes, int frame,
                                             int metric);
@@ -207,11 +219,13 @@ package bre_model_pkg;
     string names[9];
     int high[9];
     int low[9];
+    bit signed_field[9] = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
     string text = "";
     if (expected[63:62] == 2'b10) begin
       names = '{"kind", "search", "slot", "offset", "branch", "timing", "frequency", "phase", "frame"};
       high = '{63, 61, 55, 46, 37, 34, 26, 14, 2};
       low = '{62, 56, 47, 38, 35, 27, 15, 3, 0};
+      signed_field = '{0, 0, 0, 0, 0, 1, 1, 1, 0};
     end
     else begin
       names = '{"kind", "search", "slot", "offset", "branch", "locked", "votes", "frame", "metric"};
@@ -219,9 +233,14 @@ package bre_model_pkg;
       low = '{62, 56, 47, 38, 35, 34, 31, 18, 0};
     end
     for (int f = 0; f < 9; f++) begin
-      bit [63:0] mask = (64'd1 << (high[f] - low[f] + 1)) - 1;
-      bit [63:0] e = (expected >> low[f]) & mask;
-      bit [63:0] s = (seen >> low[f]) & mask;
+      int width = high[f] - low[f] + 1;
+      bit [63:0] mask = (64'd1 << width) - 1;
+      longint e = longint'((expected >> low[f]) & mask);
+      longint s = longint'((seen >> low[f]) & mask);
+      if (signed_field[f]) begin
+        e = (e << (64 - width)) >>> (64 - width);
+        s = (s << (64 - width)) >>> (64 - width);
+      end
       if (e != s)
         text = {text, $sformatf(" %s expected %0d seen %0d;", names[f], e, s)};
     end
@@ -284,6 +303,8 @@ package bre_model_pkg;
     int timing;
     int frequency;
     int phase;
+    longint early_energy;
+    longint late_energy;
     bit [63:0] lock;
     bit [63:0] fine;
   } bre_window_t;
@@ -477,12 +498,15 @@ package bre_model_pkg;
       r.timing = 0;
       r.frequency = 0;
       r.phase = 0;
+      r.early_energy = 0;
+      r.late_energy = 0;
       r.lock = 0;
       r.fine = 0;
       if (r.detection) begin
         int position = first + r.offset;
         r.votes = vote(g, position, r.branch);
-        fine_estimate(r.branch, WINDOW_DELAY + position, r.timing, r.frequency, r.phase);
+        fine_estimate(r.branch, WINDOW_DELAY + position, r.timing, r.frequency, r.phase, r.early_energy,
+                      r.late_energy);
         r.lock = lock_record(number, r.slot, r.offset, r.branch, r.votes, r.frame % 8192, r.metric);
         r.fine = fine_record(number, r.slot, r.offset, r.branch, r.timing, r.frequency, r.phase, r.frame % 8);
         detections.push_back(g);
@@ -514,7 +538,8 @@ package bre_model_pkg;
     endfunction
 
     // FINE ESTIMATOR
-    function void fine_estimate(int branch, int e, output int timing, output int frequency, output int phase);
+    function void fine_estimate(int branch, int e, output int timing, output int frequency, output int phase,
+                                output longint early_energy, output longint late_energy);
       longint early_i = 0;
       longint early_q = 0;
       longint late_i = 0;
@@ -523,8 +548,6 @@ package bre_model_pkg;
       longint first_q = 0;
       longint second_i = 0;
       longint second_q = 0;
-      longint early_energy;
-      longint late_energy;
       longint a_i;
       longint a_q;
       longint b_i;

@@ -6,6 +6,8 @@ module griffon_bre_tb;
   localparam int LOCK_LATENCY_LIMIT = 15;
   localparam int FINE_LIMIT = 400;        // cycles from a window's end by which its fine record must be out
   localparam int ERROR_LIMIT = 60;
+  localparam int MARCH_ACCESSES = 2 * 10 * 256;  // March C-, solid and alternating, over 256 words
+  localparam int FULL = -1;                      // energy of a full-size lone sample
 
   // register indices
   localparam bit [7:0] ID = 8'h00;
@@ -140,12 +142,24 @@ module griffon_bre_tb;
     real frequency;         // turns per sample
     real phase;             // turns
     real tau;               // timing offset in samples
-    bit hold;               // each symbol held for two samples
+    int shape;
     bit [31:0] uw_i;
     bit [31:0] uw_q;
   } burst_t;
 
+  // symbol shapes
+  localparam int TRIANGLE = 0;                   // each symbol spread over three samples
+  localparam int HOLD = 1;                       // each symbol held for two samples
+  localparam int IMPULSE = 2;                    // each symbol on its on-time sample only
+
+  typedef struct {
+    int at_cycle;
+    int sample_i;
+    int sample_q;
+  } spike_t;
+
   burst_t bursts[$];
+  spike_t spikes[$];
   int noise_amplitude = 0;
   bit full_scale = 0;
 
@@ -153,12 +167,14 @@ module griffon_bre_tb;
   bit rst_previous = 0;
   bit acq_level = 0;
   bit mbist_level = 0;
+  int mbist_rise_cycle = 0;
   int ready_mode = 100;                          // percent of cycles with rec_ready high
   int rst_plan[int];
   int acq_plan[int];
   int mbist_plan[int];
   int ready_plan[int];
 
+  bit pin_pulse_wanted = 0;                      // reset pulse on both pins, between two clock edges
   bit link_pending = 0;
   bit [63:0] pending_data;
   int presented_cycle = 0;
@@ -195,8 +211,10 @@ module griffon_bre_tb;
           real weight;
           real symbol_i = real'(uw_sign(bursts[b].uw_i, j));
           real symbol_q = real'(uw_sign(bursts[b].uw_q, j));
-          if (bursts[b].hold)
+          if (bursts[b].shape == HOLD)
             weight = (distance >= -1.0 && distance <= 0.0) ? 1.0 : 0.0;
+          else if (bursts[b].shape == IMPULSE)
+            weight = (distance > -0.5 && distance < 0.5) ? 1.0 : 0.0;
           else
             weight = distance < 0.0 ? 1.0 + distance / 2.0 : 1.0 - distance / 2.0;
           if (weight > 0.0) begin
@@ -206,6 +224,11 @@ module griffon_bre_tb;
         end
       end
     end
+    foreach (spikes[p])
+      if (spikes[p].at_cycle == c) begin
+        sum_i += real'(spikes[p].sample_i);
+        sum_q += real'(spikes[p].sample_q);
+      end
     sample_i = int'(sum_i);
     sample_q = int'(sum_q);
     if (noise_amplitude > 0) begin
@@ -224,17 +247,31 @@ module griffon_bre_tb;
 
   // burst whose peak lies at position 'position' of a search that starts at edge 'start'
   function automatic void add_burst(int start, bre_config_t c, int position, real amplitude, real frequency,
-                                    real phase, real tau, bit hold);
+                                    real phase, real tau, int shape);
+    add_burst_at(start + 2 + WINDOW_DELAY + position, c, amplitude, frequency, phase, tau, shape);
+  endfunction
+
+  function automatic void add_burst_at(int end_cycle, bre_config_t c, real amplitude, real frequency, real phase,
+                                       real tau, int shape);
     burst_t b;
-    b.end_cycle = start + 2 + WINDOW_DELAY + position;
+    b.end_cycle = end_cycle;
     b.amplitude = amplitude;
     b.frequency = frequency;
     b.phase = phase;
     b.tau = tau;
-    b.hold = hold;
+    b.shape = shape;
     b.uw_i = c.uw_i;
     b.uw_q = c.uw_q;
     bursts.push_back(b);
+  endfunction
+
+  // one sample added at the pins in cycle 'at'
+  function automatic void add_spike(int at, int sample_i, int sample_q);
+    spike_t spike;
+    spike.at_cycle = at;
+    spike.sample_i = sample_i;
+    spike.sample_q = sample_q;
+    spikes.push_back(spike);
   endfunction
 
   // frequency of branch k, in turns per sample
@@ -258,8 +295,11 @@ module griffon_bre_tb;
       rst_level = rst_plan[cycle][0];
     if (acq_plan.exists(cycle))
       acq_level = acq_plan[cycle][0];
-    if (mbist_plan.exists(cycle))
+    if (mbist_plan.exists(cycle)) begin
+      if (mbist_plan[cycle][0] && !mbist_level)
+        mbist_rise_cycle = cycle;
       mbist_level = mbist_plan[cycle][0];
+    end
     if (ready_plan.exists(cycle))
       ready_mode = ready_plan[cycle];
     if (rst_level != rst_previous && cycle > 1)
@@ -272,6 +312,24 @@ module griffon_bre_tb;
     smp_i = 8'(sample_i);
     smp_q = 8'(sample_q);
     store.put(cycle, sample_i, sample_q);
+
+    // The pulse falls in the high phase of ctl_clk, so neither clock has an edge inside it.
+    if (pin_pulse_wanted && ctl_clk === 1'b1) begin
+      pin_pulse_wanted = 0;
+      link_pending = 0;
+      note("rst_n and ctl_rst_n pulsed between two clock edges");
+      engine.step(cycle, acq_level, mbist_level, 0);
+      fork
+        begin
+          #0.5;
+          rst_n = 0;
+          ctl_rst_n = 0;
+          #1.0;
+          rst_n = 1;
+          ctl_rst_n = 1;
+        end
+      join_none
+    end
     engine.step(cycle, acq_level, mbist_level, rst_level);
 
     if (ready_mode >= 100)
@@ -912,8 +970,11 @@ module griffon_bre_tb;
     end
     if (mbist_done !== 1'b1)
       fail($sformatf("mbist_done did not rise within %0d cycles", limit));
+    else if (cycle - mbist_rise_cycle < MARCH_ACCESSES)
+      fail($sformatf("mbist_done rose %0d cycles after mbist_en, too few for %0d accesses per macro",
+                     cycle - mbist_rise_cycle, MARCH_ACCESSES));
     else
-      note($sformatf("mbist_done after %0d cycles", waited));
+      note($sformatf("mbist_done %0d cycles after mbist_en", cycle - mbist_rise_cycle));
   endtask
 
   // A null handle is tested alone, never inside && or ||, which Verilator 5.046 can miscompile
@@ -949,6 +1010,9 @@ module griffon_bre_tb;
     int drift[$];
     int rising[$] = '{1, 2, 3, 4, 4};
     int drifting[$] = '{1, 2, 3, 3, 3};         // three frames back the drift is three samples
+    int early_energy[6] = '{FULL, 0, 0, 1, 1, 5};
+    int late_energy[6] = '{0, FULL, 0, 0, 2, 4};
+    int timing[6] = '{-128, 127, 0, -128, 42, -14};
     power_up();
     configure(c);
     noise_amplitude = 3;
@@ -959,11 +1023,11 @@ module griffon_bre_tb;
       jitter.push_back(f * frame_length + 3 * c.w - 2 + stimulus_random.range(-1, 1));
       last.push_back(f * frame_length + 4 * c.w - 1);
       drift.push_back(f * frame_length + 5 * c.w - 2 + f);
-      add_burst(start, c, offset0[f], 80.0, branch_frequency(c, 1.2), 0.13 * f, 0.2, 0);
-      add_burst(start, c, offset1[f], 80.0, branch_frequency(c, 3.7), 0.31 * f, -0.25, 0);
-      add_burst(start, c, jitter[f], 80.0, branch_frequency(c, 2.1), 0.07 * f, 0.0, 0);
-      add_burst(start, c, last[f], 80.0, branch_frequency(c, 4.85), 0.52 * f, 0.4, 0);
-      add_burst(start, c, drift[f], 80.0, branch_frequency(c, 0.35), 0.77 * f, -0.4, 0);
+      add_burst(start, c, offset0[f], 80.0, branch_frequency(c, 1.2), 0.13 * f, 0.2, TRIANGLE);
+      add_burst(start, c, offset1[f], 80.0, branch_frequency(c, 3.7), 0.31 * f, -0.25, TRIANGLE);
+      add_burst(start, c, jitter[f], 80.0, branch_frequency(c, 2.1), 0.07 * f, 0.0, TRIANGLE);
+      add_burst(start, c, last[f], 80.0, branch_frequency(c, 4.85), 0.52 * f, 0.4, TRIANGLE);
+      add_burst(start, c, drift[f], 80.0, branch_frequency(c, 0.35), 0.77 * f, -0.4, TRIANGLE);
     end
     start_search(start, s);
     stop_after(s, frames * c.s - 1);
@@ -974,7 +1038,72 @@ module griffon_bre_tb;
     expect_track(s, last, rising, "offset W-1");
     expect_track(s, drift, drifting, "drift across the slot edge");
     check_counters("lock", 1);
+
+    // Fine timing at its limits and at energies of a few units. The symbols sit on the on-time samples
+    // alone, so the early sum sees only a sample placed just before the burst and the late sum one just after.
+    noise_amplitude = 0;
+    start = next_start(10);
+    foreach (early_energy[t])
+      add_timing_burst(start, c, t * c.w + 70, 2.0 + real'(t % 3), early_energy[t], late_energy[t]);
+    start_search(start, s);
+    stop_after(s, $size(early_energy) - 1);
+    drain();
+    foreach (early_energy[t])
+      expect_timing(s, t * c.w + 70, early_energy[t], late_energy[t], timing[t]);
+    check_counters("lock and timing", 1);
   endtask
+
+  // UW on the on-time samples in branch k, with a sample before and after it that give the early and late
+  // energies (FULL for a full-size sample, 0 for none)
+  function automatic void add_timing_burst(int start, bre_config_t c, int position, real k, int early, int late);
+    int e = WINDOW_DELAY + position;
+    add_burst(start, c, position, 80.0, branch_frequency(c, k), 0.3, 0.0, IMPULSE);
+    if (early != 0)
+      add_lone_sample(start, c, int'(k), e - 63, 0, early);
+    if (late != 0)
+      add_lone_sample(start, c, int'(k), e + 1, 31, late);
+  endfunction
+
+  // The first sample, in a fixed search order, that gives the energy as the term of symbol j. The search is one
+  // flat loop, because Verilator unrolls nested loops with constant bounds here into gigabytes of C++.
+  function automatic void add_lone_sample(int start, bre_config_t c, int k, int n, int j, int energy);
+    if (energy == FULL) begin
+      add_spike(start + 2 + n, 90, -60);
+      return;
+    end
+    for (int index = 0; index < 49 * 49; index++) begin
+      int sample_i = index / 49 - 24;
+      int sample_q = index % 49 - 24;
+      if (lone_energy(c, k, n, j, sample_i, sample_q) == longint'(energy)) begin
+        add_spike(start + 2 + n, sample_i, sample_q);
+        return;
+      end
+    end
+    fail($sformatf("bench: no sample gives energy %0d at sample %0d of branch %0d", energy, n, k));
+  endfunction
+
+  // the model must detect the peak at 'position' with these energies and this timing, and the engine must
+  // have sent its fine record
+  function automatic void expect_timing(bre_search_model s, int position, int early, int late, int timing);
+    int g = position / s.cfg.w;
+    int d;
+    bit energies;
+    if (g >= s.windows.size()) begin
+      fail($sformatf("bench: the timing case at position %0d lies beyond the search", position));
+      return;
+    end
+    d = s.detection_of_window(g);
+    energies = (early == FULL ? s.windows[g].early_energy > 100 : s.windows[g].early_energy == early) &&
+               (late == FULL ? s.windows[g].late_energy > 100 : s.windows[g].late_energy == late);
+    if (d < 0 || s.windows[g].offset != position % s.cfg.w || !energies || s.windows[g].timing != timing) begin
+      fail($sformatf("bench: %s gives detection %0d offset %0d Ee %0d El %0d timing %0d, meant offset %0d timing %0d",
+                     s.window_text(g), d >= 0, s.windows[g].offset, s.windows[g].early_energy,
+                     s.windows[g].late_energy, s.windows[g].timing, position % s.cfg.w, timing));
+      return;
+    end
+    if (!s.fine_taken[d])
+      fail($sformatf("no fine record with timing %0d for %s", timing, s.window_text(g)));
+  endfunction
 
   // WORKLOAD
   // Full-scale random samples with the threshold at zero make every slot a detection.
@@ -1066,6 +1195,8 @@ module griffon_bre_tb;
     int release_at;
     bit [31:0] data;
     bit [31:0] engine_first;
+    int locks_before;
+    int fines_before;
     power_up();
     configure(a);
     full_scale = 1;
@@ -1083,6 +1214,9 @@ module griffon_bre_tb;
     // reset while a lock record is in flight
     s.advance(cycle);
     reset_at = s.last_cycle(s.windows.size() + 1) + 6;
+    wait_cycle(reset_at - 60);
+    locks_before = s.locks_seen;
+    fines_before = s.fines_seen;
     wait_cycle(reset_at - 4);
     rst_plan[reset_at] = 0;
     acq_plan[reset_at] = 0;
@@ -1092,6 +1226,16 @@ module griffon_bre_tb;
       fail($sformatf("CLK_READY is 1 during the clk reset (COMMIT %h)", data));
     reg_read(ENGINE, engine_first);
     reg_expect(ENGINE, 32'hFFFF_FFFF, engine_first, "snapshot during the clk reset");
+
+    // the snapshot keeps the counters of the last refresh, which came after these records were taken
+    reg_read(LOCKS, data);
+    if (data[15:0] < 16'(locks_before) || locks_before == 0)
+      fail($sformatf("LOCKS reads %0d during the clk reset, %0d lock records were taken before it", data[15:0],
+                     locks_before));
+    reg_read(FINES, data);
+    if (data[15:0] < 16'(fines_before) || fines_before == 0)
+      fail($sformatf("FINES reads %0d during the clk reset, %0d fine records were taken before it", data[15:0],
+                     fines_before));
     release_at = cycle + 3;
     rst_plan[release_at] = 1;
     acq_plan[release_at + 1] = 1;
@@ -1120,6 +1264,7 @@ module griffon_bre_tb;
     bre_config_t a = make_config(128, 4, 0, 32'h0123_0000, 32'h0100_0000, 9, UW_A_I, UW_A_Q);
     bre_config_t x = make_config(200, 9, 77, 32'h1111_1111, 32'h2222_2222, 3, UW_D_I, UW_D_Q);
     bre_config_t y = make_config(160, 6, 300, 0, 0, 7, UW_C_I, UW_C_Q);
+    bre_config_t b = make_config(136, 5, 1000, 32'h0100_0000, 32'h0080_0000, 8, UW_B_I, UW_B_Q);
     bre_config_t defaults = reset_config();
     bre_search_model s;
     bre_search_model after;
@@ -1185,6 +1330,75 @@ module griffon_bre_tb;
       if (after.detection_count() < 2 * a.s)
         fail($sformatf("bench: only %0d detections after the reload", after.detection_count()));
     check_counters("after the ctl_clk and clk resets", 1);
+
+    // Both resets together while a commit waits, through the synchronizers in mid-traffic and then in test
+    // mode, where the pins reset every flop between two clock edges
+    reset_both_domains(b, 0);
+    reset_both_domains(b, 1);
+  endtask
+
+  // The committed set takes the register reset values, and the search after the reload runs on them, not on
+  // the set that waited.
+  task automatic reset_both_domains(bre_config_t waiting, bit in_test_mode);
+    bre_config_t defaults = reset_config();
+    bre_search_model s;
+    bre_search_model after;
+    int release_at;
+    string what = in_test_mode ? "both resets in test mode" : "both resets";
+    start_search(next_start(4), s);
+    wait_cycle(s.last_cycle(1));
+    write_config(waiting);
+    commit();
+    wait_cycles(100);
+    expect_engine(32'h300, 32'h300, $sformatf("commit waiting before %s", what));
+    add_alternative(waiting, "set that waited in the clk domain");
+    if (in_test_mode) begin
+      // The pins reset the flops at once in test mode, so a pulse between two edges must reach every one of them.
+      // Test mode ends after both synchronizers have released.
+      full_scale = 0;
+      drain();
+      test_mode = 1;
+      wait_cycles(2);
+      registers = defaults;
+      engine.commit_written(defaults);
+      pin_pulse_wanted = 1;
+      while (pin_pulse_wanted)
+        @(posedge clk);
+      release_at = cycle;
+      wait_cycles(20);
+      test_mode = 0;
+    end
+    else begin
+      @(negedge ctl_clk);
+      ctl_rst_n = 0;
+      rst_plan[cycle + 1] = 0;
+      wait_cycle(cycle + 1);
+      full_scale = 0;
+      registers = defaults;
+      engine.commit_written(defaults);
+      repeat (4) @(negedge ctl_clk);
+      ctl_rst_n = 1;
+      release_at = cycle + 1;
+      rst_plan[release_at] = 1;
+      wait_cycle(release_at + 1);
+    end
+    after = engine.current;
+    if (!waits_for_reload(after))
+      fail($sformatf("bench: no search waits for the reload after %s", what));
+
+    // with W 128 and UW 0, I = Q = -128 on 64 samples gives a metric of exactly the reset THRESHOLD
+    add_burst_at(release_at + 600, defaults, 128.0, 0.0, 0.5, 0.0, HOLD);
+    wait_cycle(release_at + 1000);
+    acq_plan[cycle + 2] = 0;
+    drain();
+    if (started(after))
+      if (!same_config(after.cfg, defaults) || after.detection_count() != 1 || after.locks_seen != 1 ||
+          after.fines_seen != 1)
+        fail($sformatf("the search after %s ran on %s with %0d detections, %0d lock and %0d fine records", what,
+                       config_text(after.cfg), after.detection_count(), after.locks_seen, after.fines_seen));
+    reg_expect(COMMIT, 32'h3, 32'h2, $sformatf("COMMIT after %s", what));
+    reg_expect(FRAME, 32'hFFFF_FFFF, 32'h0200_0080, $sformatf("FRAME after %s", what));
+    check_counters($sformatf("after %s", what), 1);
   endtask
 
   // MBIST
@@ -1253,20 +1467,24 @@ module griffon_bre_tb;
     end
     if (!$test$plusargs("sram_fault"))
       fail("the mbist_fault run needs +sram_fault");
-    mbist_plan[cycle + 3] = 1;
-    wait_mbist_done(200000);
-    if (mbist_fail !== 1'b1)
-      fail("mbist_fail stays low with a planted fault");
-    repeat (30) @(negedge ctl_clk);
-    reg_read(ENGINE, data);
-    if (data[25:16] != mask[9:0] || !data[10] || !data[11])
-      fail($sformatf("ENGINE reads %h, fail bits %b, expected %b", data, data[25:16], mask[9:0]));
-    else
-      note($sformatf("BIST fail bits %b", data[25:16]));
-    mbist_plan[cycle + 3] = 0;
-    wait_cycles(10);
-    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
-      fail("mbist_done or mbist_fail stays high after mbist_en fell");
+
+    // a second test after a complete one runs in full again
+    repeat (2) begin
+      mbist_plan[cycle + 3] = 1;
+      wait_mbist_done(200000);
+      if (mbist_fail !== 1'b1)
+        fail("mbist_fail stays low with a planted fault");
+      repeat (30) @(negedge ctl_clk);
+      reg_read(ENGINE, data);
+      if (data[25:16] != mask[9:0] || !data[10] || !data[11])
+        fail($sformatf("ENGINE reads %h, fail bits %b, expected %b", data, data[25:16], mask[9:0]));
+      else
+        note($sformatf("BIST fail bits %b", data[25:16]));
+      mbist_plan[cycle + 3] = 0;
+      wait_cycles(10);
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+        fail("mbist_done or mbist_fail stays high after mbist_en fell");
+    end
   endtask
 
   // COMMIT
@@ -1433,11 +1651,11 @@ module griffon_bre_tb;
     start = next_start(10);
     for (int k = 0; k < 5; k++) begin
       forward.push_back((k + 1) * frame_length - 2 + k);
-      add_burst(start, a, forward[k], 80.0, branch_frequency(a, 2.3), 0.21 * k, 0.1, 0);
+      add_burst(start, a, forward[k], 80.0, branch_frequency(a, 2.3), 0.21 * k, 0.1, TRIANGLE);
     end
     for (int f = 0; f < 6; f++) begin
       fixed.push_back(f * frame_length + 2 * a.w + 64);
-      add_burst(start, a, fixed[f], 80.0, branch_frequency(a, 4.0), 0.4 * f, -0.1, 0);
+      add_burst(start, a, fixed[f], 80.0, branch_frequency(a, 4.0), 0.4 * f, -0.1, TRIANGLE);
     end
     start_search(start, s);
     stop_after(s, 6 * a.s - 1);
@@ -1451,7 +1669,7 @@ module griffon_bre_tb;
     start = next_start(10);
     for (int k = 0; k < 5; k++) begin
       backward.push_back((k + 1) * frame_length + 2 - k);
-      add_burst(start, b, backward[k], 80.0, branch_frequency(b, 0.6), 0.33 * k, -0.2, 0);
+      add_burst(start, b, backward[k], 80.0, branch_frequency(b, 0.6), 0.33 * k, -0.2, TRIANGLE);
     end
     start_search(start, s);
     stop_after(s, 5 * b.s - 1);
@@ -1465,7 +1683,7 @@ module griffon_bre_tb;
     start = next_start(10);
     for (int f = 0; f < 4; f++) begin
       tie.push_back((f + 1) * frame_length - 1);
-      add_burst(start, c, (f + 1) * frame_length, 80.0, 0.0, 0.1, 0.0, 1);
+      add_burst(start, c, (f + 1) * frame_length, 80.0, 0.0, 0.1, 0.0, HOLD);
     end
     start_search(start, s);
     stop_after(s, 4 * c.s);
