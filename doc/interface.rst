@@ -151,7 +151,9 @@ the next) only when it is ready and ``mbist_en`` is low.
 - **Restart.** An accepted edge during a search, or while the engine drains,
   cancels all work of the old search. Records of the old search that are
   queued are discarded, except a record already presented on ``rec_data``,
-  which stays until it is taken. Every later record belongs to the new search.
+  which stays until it is taken. A record of the old search may be presented
+  as late as the cycle of sample 0. Every later record belongs to the new
+  search, and records discarded by a restart are not counted as drops.
 - **Fall of acq_req.** A fall closes the open window without a result.
   Windows that are complete still give their lock records, fine estimates and
   history writes; this is the drain. A window is complete when its last

@@ -16,6 +16,7 @@ module bre_history
   input  logic [2:0]                 win_history_depth,
 
   // WRITE OF THE ENDED WINDOW
+  input  logic                       cancel,
   input  logic                       sel_valid,
   input  logic                       det_valid,
   input  logic [BRANCH_WIDTH-1:0]    det_branch,
@@ -76,6 +77,7 @@ module bre_history
   logic                    read_prev;
   logic                    read_next;
   logic                    read_same;
+  logic                    write;
   logic [1:0]              skip_macro;           // the one macro a read does not need
   logic [7:0]              read_addr;
   logic [3:0]              mem_enable;
@@ -146,6 +148,10 @@ module bre_history
     end
   end
 
+  // A window of the old search may still end in the cycle of the cancel,
+  // which follows the start, so its write is dropped here.
+  assign write = sel_valid && !cancel;
+
   // The macro controls and the valid bit are registered here. The rest of
   // the entry and the masks come from the detection registers, which hold
   // until the next window ends.
@@ -158,12 +164,12 @@ module bre_history
     end else begin
       for (int m = 0; m < 4; m++) begin
         mem_enable[m] <= !func_block
-                         && ((sel_valid && det_macro == 2'(m))
-                             || (!sel_valid && (read_prev || read_next || read_same) && skip_macro != 2'(m)));
+                         && ((write && det_macro == 2'(m))
+                             || (!write && (read_prev || read_next || read_same) && skip_macro != 2'(m)));
       end
-      mem_write <= sel_valid;
-      mem_addr <= sel_valid ? det_slot[8:1] : read_addr;
-      if (sel_valid) begin
+      mem_write <= write;
+      mem_addr <= write ? det_slot[8:1] : read_addr;
+      if (write) begin
         entry_valid <= det_valid;
       end
     end

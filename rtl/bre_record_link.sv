@@ -4,7 +4,7 @@ module bre_record_link
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    restart,       // drop the queued records
+  input  logic                    restart,       // drop the queued records, in the cycle of sample 0
   input  logic                    cancel,        // drop the records arriving now
   input  logic                    lock_valid,
   input  logic [RECORD_WIDTH-1:0] lock_record,
@@ -43,6 +43,8 @@ module bre_record_link
   logic                    fine_store;
   logic                    lock_full;
   logic                    fine_full;
+  logic                    lock_overflow;   // a record found the lock buffer full
+  logic                    fine_overflow;
   logic [0:0]              lock_slot;
   logic [RECORD_WIDTH-1:0] next_data;
 
@@ -81,7 +83,9 @@ module bre_record_link
   assign fine_store = fine_push && !fine_full;
 
   // OUTPUT REGISTER
-  // A restart keeps only the record on rec_data until it is taken.
+  // A restart keeps only the record on rec_data until it is taken. Records
+  // of the old search that arrive in the start cycle are still presented or
+  // queued, and the restart in the cycle after empties the queues.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
@@ -142,18 +146,25 @@ module bre_record_link
   end
 
   // COUNTER PULSES
-  // Registered, so that rec_ready does not reach the status counters.
+  // Registered, so that rec_ready does not reach the status counters. A drop
+  // is counted one cycle late, so that a restart can take back the drop of a
+  // record that arrived in its start cycle. The restart discards that record
+  // in any case.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_made <= 1'b0;
       fine_made <= 1'b0;
+      lock_overflow <= 1'b0;
+      fine_overflow <= 1'b0;
       lock_drop <= 1'b0;
       fine_drop <= 1'b0;
     end else begin
       lock_made <= lock_in;
       fine_made <= fine_in;
-      lock_drop <= lock_push && lock_full;
-      fine_drop <= fine_push && fine_full;
+      lock_overflow <= lock_push && lock_full;
+      fine_overflow <= fine_push && fine_full;
+      lock_drop <= lock_overflow && !restart;
+      fine_drop <= fine_overflow && !restart;
     end
   end
 

@@ -43,6 +43,7 @@ module bre_search_ctrl
   logic                   acq_prev;
   logic                   mbist_prev;
   logic                   stop;
+  logic                   started;        // start of the cycle before
   logic                   alive;          // every sample so far taken with acq_req high
   logic [2:0]             alive_delay;
   logic                   warming;
@@ -60,12 +61,12 @@ module bre_search_ctrl
   logic [2:0]             end_delay;
 
   // EDGE DETECTION
-  // cancel comes in the cycle of the accepted edge or of the first mbist_q,
-  // so that no work of the old search passes the edge that starts the new one.
+  // start stays one gate on registers and serves only the units that act at
+  // the edge itself. restart and cancel reach every unit, so they are
+  // registered and follow start or the first mbist_q by one cycle. Each unit
+  // drops the old work that arrives in that cycle.
   assign start = acq_q && !acq_prev && ready && !mbist_q;
-  assign restart = start && !idle;
   assign stop = mbist_q && !mbist_prev;
-  assign cancel = restart || stop;
 
   // The previous value is held at 0 until ready and follows acq_q otherwise,
   // also during BIST, so that a search after BIST needs a new rising edge.
@@ -73,9 +74,15 @@ module bre_search_ctrl
     if (!rst_n) begin
       acq_prev <= 1'b0;
       mbist_prev <= 1'b0;
+      started <= 1'b0;
+      restart <= 1'b0;
+      cancel <= 1'b0;
     end else begin
       acq_prev <= acq_q && ready;
       mbist_prev <= mbist_q;
+      started <= start;
+      restart <= start && !idle;
+      cancel <= (start && !idle) || stop;
     end
   end
 
@@ -83,7 +90,7 @@ module bre_search_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_num <= '0;
-    end else if (start) begin
+    end else if (started) begin
       search_num <= search_num + 1'b1;
     end
   end

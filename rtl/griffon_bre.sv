@@ -399,6 +399,7 @@ module griffon_bre
     .win_slot            (win_slot),
     .win_macro           (win_macro),
     .win_history_depth   (win_history_depth),
+    .cancel              (cancel),
     .sel_valid           (sel_valid),
     .det_valid           (det_valid),
     .det_branch          (det_branch),
