@@ -41,6 +41,9 @@ module bre_branch #(
 
   logic signed [7:0]  sample_i;   // broadcast registers
   logic signed [7:0]  sample_q;
+  logic [3:0]         quant_shift;
+  logic [31:0]        uw_i;
+  logic [31:0]        uw_q;
   logic [9:0]         phase;
   logic signed [11:0] derot_i;
   logic signed [11:0] derot_q;
@@ -59,6 +62,16 @@ module bre_branch #(
   always_ff @(posedge clk) begin
     sample_i <= smp_i_q;
     sample_q <= smp_q_q;
+  end
+
+  // CONFIGURATION BROADCAST
+  // A new configuration is active from the cycle of sample 0 and the quantizer first needs
+  // it for sample 1, five cycles later, so a local copy one cycle late is safe. It keeps the
+  // strip-long configuration wires out of the correlator's cycle.
+  always_ff @(posedge clk) begin
+    quant_shift <= cfg_quant;
+    uw_i <= cfg_uw_i;
+    uw_q <= cfg_uw_q;
   end
 
   // DEROTATION
@@ -83,7 +96,7 @@ module bre_branch #(
   // CORRELATION
   bre_quantizer quantizer (
     .clk       (clk),
-    .cfg_quant (cfg_quant),
+    .cfg_quant (quant_shift),
     .derot_i   (derot_i),
     .derot_q   (derot_q),
     .quant_i   (quant_i),
@@ -92,8 +105,8 @@ module bre_branch #(
 
   bre_correlator correlator (
     .clk      (clk),
-    .cfg_uw_i (cfg_uw_i),
-    .cfg_uw_q (cfg_uw_q),
+    .cfg_uw_i (uw_i),
+    .cfg_uw_q (uw_q),
     .quant_i  (quant_i),
     .quant_q  (quant_q),
     .corr_i   (corr_i),
