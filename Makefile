@@ -5,7 +5,7 @@ WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/griffon_bre/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route gds ci-flow clean-flow
+.PHONY: synth floorplan place cts route gds ci ci-flow clean-flow
 
 # FLOW STAGES
 synth:
@@ -27,6 +27,9 @@ gds:
 	$(ORFS) finish
 
 # CI
+ci:
+	tools/ci.sh
+
 # Runs the flow through global placement, then holds the placed design to every mode's
 # constraints, to legal macros and connected supplies, and to the floorplan and scan targets.
 SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

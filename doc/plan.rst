@@ -147,6 +147,57 @@ The estimator takes one detection at a time in each of its two stages. A
 detection that finds the read stage busy is counted in FINE_BUSY and gets no
 fine record; with W of at least 128 this does not happen.
 
+Size and floorplan
+------------------
+
+The first synthesis of the full RTL gave 58,848 cells without buffers and
+ties, about 1.8 times the estimate of 33,400 taken from the plan of units, so
+``BRANCHES`` stays at 6, the lowest accepted value. The branches are the bulk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, first synthesis
+   * - six branches
+     - 38,898
+   * - fine estimator and bank mux
+     - 7,879
+   * - history control and wrappers, peak select, voter
+     - 5,121
+   * - record link
+     - 2,273
+   * - register file, clk configuration, search control, NCO
+     - 4,341
+   * - memory BIST, reset synchronizers, top
+     - 336
+
+The macros take 0.798 mm2 (six 256x48 at 596.48 x 118.78 um and four
+256x64 at 784.48 x 118.78 um). The cells took 0.892 mm2 at synthesis. Scan
+adds about 14.5 um2 a flop over 7,954 flops and hold repair about 1,000
+delay cells, so we plan for 1.024 mm2 of cells. At the starting utilization
+of 52% the core is 3.51 mm2, and at 4:1 it is 3,744 x 937.44 um (7,800
+sites by 248 rows). The die adds a margin of 10 um for the ring.
+
+Six 256x48 macros side by side would need 3,579 um, so the buffers stand as
+columns rotated by 90 degrees, 118.78 um wide and 596.48 um tall, one in each
+branch section with its pins facing the branch's logic. The four history
+macros lie in a row on the south edge with their pins facing north, with
+40 um channels and an 80 um central channel under the centre section for the
+67 ``rec_`` and ``acq_`` pins (DR-11). Halos are 20 um. The columns sit
+above a band of at least 60 um in which Metal1 to Metal4 run the length of
+the strip. Over the macros only Metal5 is free for signals.
+
+Section widths follow the cell area of each section's units, so that every
+section has the same density. The centre holds the active configuration,
+search control, NCO, peak select, history control, voter, fine estimator,
+record link and BIST controller, because the configuration, the start and
+cancel strobes and the BIST signals fan out from there to every branch and
+macro. In the first placement it needed about 820 um, twice the first cut,
+and the west section holding the register file needed about 150 um. The
+units are held in their sections by fences during global placement, which
+are released before legalization.
+
 Pipeline and lock latency
 -------------------------
 
@@ -164,7 +215,9 @@ placement may still ask for.
      - t + 1
    * - broadcast to the branches
      - t + 2
-   * - table lookup and derotator products
+   * - sine and cosine from the quarter-wave table
+     - t + 2
+   * - derotator products
      - t + 3
    * - derotator sums (DI, DQ)
      - t + 4
@@ -189,9 +242,11 @@ placement may still ask for.
    * - record register at the south pins
      - t + 14
 
-The NCO runs two cycles ahead of the sample path, which is why sample 0 is
-the second sample after the ``acq_req`` edge is seen. The start is then
-known, and a waiting configuration applied, before the first phase is formed.
+The NCO runs three cycles ahead of the sample path, so that the phase and
+the table lookup have a cycle each before the multiply. It holds 0 in the
+start cycle and loads the sample 1 values from the configuration that becomes
+active at the end of that cycle, which is why sample 0 is the second sample
+after the ``acq_req`` edge is seen.
 
 Buffer depth
 ------------

@@ -54,6 +54,8 @@ module bre_clk_config #(
   output logic [17:0]           cfg_threshold,
   output logic [31:0]           cfg_nco_start,
   output logic [31:0]           cfg_nco_spacing,
+  output logic [31:0]           launch_nco_start,   // active set after a start cycle
+  output logic [31:0]           launch_nco_spacing,
   output logic [3:0]            cfg_quant,
   output logic [31:0]           cfg_uw_i,
   output logic [31:0]           cfg_uw_q
@@ -200,6 +202,10 @@ module bre_clk_config #(
   end
 
   assign cfg_w = {active_w_half, 1'b0};
+
+  // A start applies any waiting set, so the NCO can step to sample 1 in the start cycle
+  assign launch_nco_start   = pending ? waiting_nco_start : cfg_nco_start;
+  assign launch_nco_spacing = pending ? waiting_nco_spacing : cfg_nco_spacing;
 
   // STATUS COUNTERS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -14,30 +14,33 @@ module bre_derotator (
   // the bias removes the eight offsets again.
   localparam logic [17:0] ROW_BIAS = 18'(-2 * 1024 * (1 + 4 + 16 + 64));
 
-  logic [1:0]       quadrant;
-  logic [8:0]       quarter_sin;             // Q[i]
-  logic [8:0]       quarter_cos;             // Q[255 - i]
-  logic [8:0]       booth_bits_i;
-  logic [8:0]       booth_bits_q;
-  logic [2:0]       digit_i [DIGITS];        // {negative, two, one}
-  logic [2:0]       digit_q [DIGITS];
-  logic [2:0]       digit_rot_i [DIGITS];    // digits of the rotated sample
-  logic [2:0]       digit_rot_q [DIGITS];
-  logic [2:0]       digit_neg_rot_i [DIGITS];
-  logic [9:0][17:0] terms_i;
-  logic [9:0][17:0] terms_q;
-  logic [17:0]      vector_sum_i;
-  logic [17:0]      vector_carry_i;
-  logic [17:0]      vector_sum_q;
-  logic [17:0]      vector_carry_q;
-  logic             low_carry_next_i;
-  logic             low_carry_next_q;
-  logic [11:0]      partial_sum_i;
-  logic [11:0]      partial_carry_i;
-  logic             low_carry_i;
-  logic [11:0]      partial_sum_q;
-  logic [11:0]      partial_carry_q;
-  logic             low_carry_q;
+  logic [8:0]        quarter_sin;            // Q[i]
+  logic [8:0]        quarter_cos;            // Q[255 - i]
+  logic [8:0]        sin_magnitude;
+  logic [8:0]        cos_magnitude;
+  logic [9:0]        sin_next;
+  logic [9:0]        cos_next;
+  logic [9:0]        sine;                   // table registers
+  logic [9:0]        cosine;
+  logic [8:0]        booth_bits_i;
+  logic [8:0]        booth_bits_q;
+  logic [2:0]        digit_i [DIGITS];       // {negative, two, one}
+  logic [2:0]        digit_q [DIGITS];
+  logic [2:0]        digit_neg_i [DIGITS];
+  logic [8:0][17:0]  terms_i;
+  logic [8:0][17:0]  terms_q;
+  logic [17:0]       vector_sum_i;
+  logic [17:0]       vector_carry_i;
+  logic [17:0]       vector_sum_q;
+  logic [17:0]       vector_carry_q;
+  logic              low_carry_next_i;
+  logic              low_carry_next_q;
+  logic [11:0]       partial_sum_i;
+  logic [11:0]       partial_carry_i;
+  logic              low_carry_i;
+  logic [11:0]       partial_sum_q;
+  logic [11:0]       partial_carry_q;
+  logic              low_carry_q;
 
   function automatic logic [2:0] booth_digit(input logic [2:0] bits);
     logic one;
@@ -47,11 +50,13 @@ module bre_derotator (
     return {bits[2], two, one};
   endfunction
 
-  // Digit times the table value as an 11-bit row with its sign bit inverted
-  function automatic logic [10:0] booth_row(input logic [2:0] digit, input logic [8:0] value);
-    logic [9:0] magnitude;
-    magnitude = (digit[0] ? {1'b0, value} : 10'd0) | (digit[1] ? {value, 1'b0} : 10'd0);
-    return {!digit[2], magnitude ^ {10{digit[2]}}};
+  // Digit times a signed table value as an 11-bit row with its sign bit inverted
+  function automatic logic [10:0] booth_row(input logic [2:0] digit, input logic [9:0] value);
+    logic [10:0] multiple;
+    logic [10:0] row;
+    multiple = (digit[0] ? {value[9], value} : 11'd0) | (digit[1] ? {value, 1'b0} : 11'd0);
+    row = multiple ^ {11{digit[2]}};
+    return {!row[10], row[9:0]};
   endfunction
 
   // Three operands to a sum and a carry vector
@@ -63,40 +68,42 @@ module bre_derotator (
     return {carry, sum};
   endfunction
 
-  // Sum and carry vectors of rows, corrections and bias
-  function automatic logic [35:0] reduce(input logic [9:0][17:0] terms);
-    logic [17:0] level1 [7];
-    logic [17:0] level2 [5];
-    logic [17:0] level3 [4];
-    logic [17:0] level4 [3];
+  // Sum and carry vectors of the rows and the bias
+  function automatic logic [35:0] reduce(input logic [8:0][17:0] terms);
+    logic [17:0] level1 [6];
+    logic [17:0] level2 [4];
+    logic [17:0] level3 [3];
     {level1[1], level1[0]} = carry_save(terms[0], terms[1], terms[2]);
     {level1[3], level1[2]} = carry_save(terms[3], terms[4], terms[5]);
     {level1[5], level1[4]} = carry_save(terms[6], terms[7], terms[8]);
-    level1[6] = terms[9];
     {level2[1], level2[0]} = carry_save(level1[0], level1[1], level1[2]);
     {level2[3], level2[2]} = carry_save(level1[3], level1[4], level1[5]);
-    level2[4] = level1[6];
     {level3[1], level3[0]} = carry_save(level2[0], level2[1], level2[2]);
     level3[2] = level2[3];
-    level3[3] = level2[4];
-    {level4[1], level4[0]} = carry_save(level3[0], level3[1], level3[2]);
-    level4[2] = level3[3];
-    return carry_save(level4[0], level4[1], level4[2]);
+    return carry_save(level3[0], level3[1], level3[2]);
   endfunction
 
   // TABLE LOOKUP
-  assign quadrant = phase[9:8];
-
+  // The phase arrives one cycle ahead of its sample, so the table and the
+  // quadrant have a cycle of their own and the multiply starts from signed
+  // sine and cosine registers.
   bre_sine_table table_lookup (
     .index     (phase[7:0]),
     .sin_value (quarter_sin),
     .cos_value (quarter_cos)
   );
 
-  // QUADRANT ROTATION
-  // The quadrant turns the sample by a multiple of 90 degrees, which swaps
-  // and negates Booth digits, so the unsigned table values give I*cos +
-  // Q*sin and Q*cos - I*sin exactly.
+  assign sin_magnitude = phase[8] ? quarter_cos : quarter_sin;
+  assign cos_magnitude = phase[8] ? quarter_sin : quarter_cos;
+  assign sin_next = phase[9] ? -10'(sin_magnitude) : 10'(sin_magnitude);
+  assign cos_next = (phase[9] ^ phase[8]) ? -10'(cos_magnitude) : 10'(cos_magnitude);
+
+  always_ff @(posedge clk) begin
+    sine <= sin_next;
+    cosine <= cos_next;
+  end
+
+  // BOOTH DIGITS
   assign booth_bits_i = {sample_i, 1'b0};
   assign booth_bits_q = {sample_q, 1'b0};
 
@@ -104,34 +111,32 @@ module bre_derotator (
     for (int k = 0; k < DIGITS; k++) begin
       digit_i[k] = booth_digit(booth_bits_i[2 * k +: 3]);
       digit_q[k] = booth_digit(booth_bits_q[2 * k +: 3]);
-      digit_rot_i[k] = quadrant[0] ? digit_q[k] : digit_i[k];
-      digit_rot_q[k] = quadrant[0] ? digit_i[k] : digit_q[k];
-      digit_rot_i[k][2] = digit_rot_i[k][2] ^ quadrant[1];
-      digit_rot_q[k][2] = digit_rot_q[k][2] ^ (quadrant[1] ^ quadrant[0]);
-      digit_neg_rot_i[k] = digit_rot_i[k];
-      digit_neg_rot_i[k][2] = !digit_rot_i[k][2];
+      digit_neg_i[k] = digit_i[k];
+      digit_neg_i[k][2] = !digit_i[k][2];
     end
   end
 
   // PARTIAL PRODUCTS
-  // Terms 0 to 7 are the rows of the two products. Term 8 adds the bias and
-  // the +1 of every negated row of the first product, term 9 those of the
-  // second.
+  // Terms 0 to 3 are the rows of the cosine product and 4 to 7 those of the
+  // sine product. The +1 of a negated row rides two places below the next
+  // row. Term 8 holds the bias and the +1 of both top rows, added as two bits.
   always_comb begin
-    terms_i[8] = ROW_BIAS;
-    terms_i[9] = '0;
-    terms_q[8] = ROW_BIAS;
-    terms_q[9] = '0;
     for (int k = 0; k < DIGITS; k++) begin
-      terms_i[k] = 18'(booth_row(digit_rot_i[k], quarter_cos)) << (2 * k);
-      terms_i[DIGITS + k] = 18'(booth_row(digit_rot_q[k], quarter_sin)) << (2 * k);
-      terms_i[8][2 * k] = digit_rot_i[k][2];
-      terms_i[9][2 * k] = digit_rot_q[k][2];
-      terms_q[k] = 18'(booth_row(digit_rot_q[k], quarter_cos)) << (2 * k);
-      terms_q[DIGITS + k] = 18'(booth_row(digit_neg_rot_i[k], quarter_sin)) << (2 * k);
-      terms_q[8][2 * k] = digit_rot_q[k][2];
-      terms_q[9][2 * k] = digit_neg_rot_i[k][2];
+      terms_i[k] = 18'(booth_row(digit_i[k], cosine)) << (2 * k);
+      terms_i[DIGITS + k] = 18'(booth_row(digit_q[k], sine)) << (2 * k);
+      terms_q[k] = 18'(booth_row(digit_q[k], cosine)) << (2 * k);
+      terms_q[DIGITS + k] = 18'(booth_row(digit_neg_i[k], sine)) << (2 * k);
     end
+    for (int k = 1; k < DIGITS; k++) begin
+      terms_i[k][2 * k - 2] = digit_i[k - 1][2];
+      terms_i[DIGITS + k][2 * k - 2] = digit_q[k - 1][2];
+      terms_q[k][2 * k - 2] = digit_q[k - 1][2];
+      terms_q[DIGITS + k][2 * k - 2] = digit_neg_i[k - 1][2];
+    end
+    terms_i[8] = ROW_BIAS;
+    terms_i[8][7:6] = 2'(digit_i[DIGITS - 1][2]) + 2'(digit_q[DIGITS - 1][2]);
+    terms_q[8] = ROW_BIAS;
+    terms_q[8][7:6] = 2'(digit_q[DIGITS - 1][2]) + 2'(digit_neg_i[DIGITS - 1][2]);
   end
 
   always_comb begin

@@ -53,10 +53,12 @@ module bre_history
   output logic [3:0]                 bist_fail
 );
 
-  // Steps count from the cycle after win_first. The ended window's write
+  // Steps count from the cycle after win_first. Step 1 registers the
+  // neighbour slots and macro selects of the open slot. The ended window's write
   // reaches the macros in step 5, the reads follow in steps 6 to 8, and
   // their data leaves the capture registers in steps 8 to 10, after the
   // vote of the ended window.
+  localparam logic [3:0] STEP_PLAN = 4'd1;
   localparam logic [3:0] STEP_READ_PREV = 4'd5;   // request cycles, one ahead of the macros
   localparam logic [3:0] STEP_READ_NEXT = 4'd6;
   localparam logic [3:0] STEP_READ_SAME = 4'd7;
@@ -69,11 +71,14 @@ module bre_history
   logic [1:0]              open_macro;
   logic [2:0]              open_depth;
   logic [9:0]              slot_count_last;
-  logic                    slot_first;
+  logic                    open_first;
+  logic                    open_last;
   logic                    slot_last;
   logic [SLOT_WIDTH-1:0]   prev_slot;
   logic [SLOT_WIDTH-1:0]   next_slot;
   logic                    third_read;           // S odd and the open slot is S-1
+  logic [1:0]              prev_skip;
+  logic [1:0]              next_skip;
   logic                    read_prev;
   logic                    read_next;
   logic                    read_same;
@@ -94,6 +99,7 @@ module bre_history
   logic                    next_clk;
   logic                    same_clk;
   logic [8:0]              w_last;
+  logic [8:0]              w_second_last;
 
   // OPEN SLOT
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,12 +114,38 @@ module bre_history
     end
   end
 
-  assign slot_count_last = cfg_s - 1'b1;
-  assign slot_first = open_slot == '0;
-  assign slot_last = {1'b0, open_slot} == slot_count_last;
-  assign prev_slot = slot_first ? slot_count_last[SLOT_WIDTH-1:0] : open_slot - 1'b1;
-  assign next_slot = slot_last ? '0 : open_slot + 1'b1;
-  assign third_read = slot_last && !open_slot[0];
+  // NEIGHBOUR SLOTS
+  // Registered in step 1, well before the first read, so that the SRAM
+  // controls and the prefetch selects start from flops. The slot count is
+  // static during a search, so its last slot is registered as well.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_count_last <= '0;
+    end else begin
+      slot_count_last <= cfg_s - 1'b1;
+    end
+  end
+
+  assign open_first = open_slot == '0;
+  assign open_last = {1'b0, open_slot} == slot_count_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_last <= 1'b0;
+      prev_slot <= '0;
+      next_slot <= '0;
+      third_read <= 1'b0;
+      prev_skip <= '0;
+      next_skip <= '0;
+    end else if (step == STEP_PLAN) begin
+      slot_last <= open_last;
+      prev_slot <= open_first ? slot_count_last[SLOT_WIDTH-1:0] : open_slot - 1'b1;
+      next_slot <= open_last ? '0 : open_slot + 1'b1;
+      third_read <= open_last && !open_slot[0];
+      prev_skip <= open_macro - open_first;
+      next_skip <= open_macro + open_last;
+    end
+  end
 
   // SCHEDULE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,10 +173,10 @@ module bre_history
     skip_macro = open_macro;
     if (read_prev) begin
       read_addr = prev_slot[8:1];
-      skip_macro = open_macro - slot_first;
+      skip_macro = prev_skip;
     end else if (read_next) begin
       read_addr = next_slot[8:1];
-      skip_macro = open_macro + slot_last;
+      skip_macro = next_skip;
     end
   end
 
@@ -239,7 +271,17 @@ module bre_history
   // slot 0 is one frame older and the slot after slot S-1 one frame newer.
   // An entry whose frame lies before the start of the search is not valid,
   // whatever the SRAM holds.
-  assign w_last = cfg_w - 1'b1;
+  // The slot length is static during a search and first used here many
+  // cycles after the start, so its limits are registered.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_last <= '0;
+      w_second_last <= '0;
+    end else begin
+      w_last <= cfg_w - 1'b1;
+      w_second_last <= cfg_w - 2'd2;
+    end
+  end
 
   for (genvar lag = 1; lag <= 3; lag++) begin : lags
     logic [1:0]              prev_macro;
@@ -254,19 +296,29 @@ module bre_history
     logic                    same_exists;
     logic                    next_exists;
 
-    assign prev_macro = open_macro - 2'(lag) - slot_first;
-    assign same_macro = open_macro - 2'(lag);
-    assign next_macro = open_macro - 2'(lag) + slot_last;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prev_macro <= '0;
+        same_macro <= '0;
+        next_macro <= '0;
+        prev_exists <= 1'b0;
+        same_exists <= 1'b0;
+        next_exists <= 1'b0;
+      end else if (step == STEP_PLAN) begin
+        prev_macro <= open_macro - 2'(lag) - open_first;
+        same_macro <= open_macro - 2'(lag);
+        next_macro <= open_macro - 2'(lag) + open_last;
+        prev_exists <= open_depth >= 3'(lag) + open_first;
+        same_exists <= open_depth >= 3'(lag);
+        next_exists <= open_depth + open_last >= 3'(lag);
+      end
+    end
 
     assign prev_entry = prev_slot[0] ? mem_dout[prev_macro][63:32] : mem_dout[prev_macro][31:0];
     assign same_entry = open_slot[0] ? mem_dout[same_macro][63:32] : mem_dout[same_macro][31:0];
     assign next_entry = next_slot[0] ? mem_dout[next_macro][63:32] : mem_dout[next_macro][31:0];
     assign prev_entry_offset = prev_entry[ENTRY_OFFSET +: OFFSET_WIDTH];
     assign next_entry_offset = next_entry[ENTRY_OFFSET +: OFFSET_WIDTH];
-
-    assign prev_exists = open_depth >= 3'(lag) + slot_first;
-    assign same_exists = open_depth >= 3'(lag);
-    assign next_exists = open_depth + slot_last >= 3'(lag);
 
     always_ff @(posedge prev_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -279,7 +331,7 @@ module bre_history
     always_ff @(posedge prev_clk) begin
       prev_branch[(lag-1)*BRANCH_WIDTH +: BRANCH_WIDTH] <= prev_entry[ENTRY_BRANCH +: BRANCH_WIDTH];
       prev_at_last[lag-1] <= prev_entry_offset == w_last;
-      prev_at_second_last[lag-1] <= prev_entry_offset == w_last - 1'b1;
+      prev_at_second_last[lag-1] <= prev_entry_offset == w_second_last;
     end
 
     always_ff @(posedge same_clk or negedge rst_n) begin

@@ -38,10 +38,11 @@ module bre_peak_select
     logic [BRANCH_WIDTH-1:0] branch;
   } peak_t;
 
-  logic [BRANCHES-1:0]         gather_found;
-  logic [METRIC_WIDTH-1:0]     gather_metric [BRANCHES];
-  logic [OFFSET_WIDTH-1:0]     gather_offset [BRANCHES];
-  peak_t [2*PAIRS-1:0]         leaf;
+  logic [BRANCHES-1:0]         branch_found;
+  logic [PAIRS-1:0]            gather_found;   // pair winners
+  logic [PAIRS-1:0]            gather_upper;   // the odd branch of the pair won
+  logic [METRIC_WIDTH-1:0]     gather_metric [PAIRS];
+  logic [OFFSET_WIDTH-1:0]     gather_offset [PAIRS];
   peak_t [PAIRS-1:0]           pair;
   logic [MATCHES-1:0]          lower_keeps;   // per pair i < j, pair i is not beaten by pair j
   logic [PAIRS-1:0]            chosen;
@@ -63,46 +64,61 @@ module bre_peak_select
   endfunction
 
   // GATHER
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gather_found <= '0;
-    end else begin
-      gather_found <= peak_valid & peak_found;
-    end
-  end
+  // Neighbouring branches are compared as they are gathered, so that the
+  // selection stage only compares the pair winners.
+  assign branch_found = peak_valid & peak_found;
 
-  for (genvar k = 0; k < BRANCHES; k++) begin : gather
+  for (genvar k = 0; k < PAIRS; k++) begin : gather
+    logic                    upper;
+    logic [METRIC_WIDTH-1:0] lower_metric;
+    logic [METRIC_WIDTH-1:0] upper_metric;
+    logic [OFFSET_WIDTH-1:0] lower_offset;
+    logic [OFFSET_WIDTH-1:0] upper_offset;
+
+    assign lower_metric = peak_metric[2*k*METRIC_WIDTH +: METRIC_WIDTH];
+    assign lower_offset = peak_offset[2*k*OFFSET_WIDTH +: OFFSET_WIDTH];
+
+    if (2*k + 1 < BRANCHES) begin : both
+      assign upper_metric = peak_metric[(2*k+1)*METRIC_WIDTH +: METRIC_WIDTH];
+      assign upper_offset = peak_offset[(2*k+1)*OFFSET_WIDTH +: OFFSET_WIDTH];
+      assign upper = beaten(branch_found[2*k], lower_metric, branch_found[2*k+1], upper_metric);
+    end else begin : single
+      assign upper_metric = '0;
+      assign upper_offset = '0;
+      assign upper = 1'b0;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gather_found[k] <= 1'b0;
+        gather_upper[k] <= 1'b0;
+      end else begin
+        gather_found[k] <= upper || branch_found[2*k];
+        gather_upper[k] <= upper;
+      end
+    end
+
     always_ff @(posedge clk) begin
-      gather_metric[k] <= peak_metric[k*METRIC_WIDTH +: METRIC_WIDTH];
-      gather_offset[k] <= peak_offset[k*OFFSET_WIDTH +: OFFSET_WIDTH];
+      gather_metric[k] <= upper ? upper_metric : lower_metric;
+      gather_offset[k] <= upper ? upper_offset : lower_offset;
     end
   end
 
-  // LEAVES
-  // The threshold test and the buffer sample of every branch are formed
-  // beside the selection, so that its last stage ends the path.
-  for (genvar k = 0; k < 2*PAIRS; k++) begin : leaves
-    if (k < BRANCHES) begin : used
-      logic       pass;
-      logic [8:0] sample;
+  // PAIR WINNERS
+  // The threshold test and the buffer sample of every pair winner are
+  // formed beside the selection, so that its last stage ends the path.
+  for (genvar k = 0; k < PAIRS; k++) begin : pairs
+    logic       pass;
+    logic [8:0] sample;
 
-      assign pass = gather_metric[k] >= cfg_threshold;
-      assign sample = wend_base + gather_offset[k];
-      assign leaf[k] = {gather_found[k], pass, gather_metric[k], gather_offset[k], sample, BRANCH_WIDTH'(k)};
-    end else begin : unused
-      assign leaf[k] = '0;
-    end
+    assign pass = gather_metric[k] >= cfg_threshold;
+    assign sample = wend_base + gather_offset[k];
+    assign pair[k] = {gather_found[k], pass, gather_metric[k], gather_offset[k], sample, BRANCH_WIDTH'(2*k) | BRANCH_WIDTH'(gather_upper[k])};
   end
 
   // SELECTION
-  // Neighbouring branches are paired first. The pair winners are then
-  // compared all against all, and a lower pair, which holds the lower
-  // branches, keeps a tie.
-  for (genvar k = 0; k < PAIRS; k++) begin : pairs
-    assign pair[k] = beaten(leaf[2*k].found, leaf[2*k].metric, leaf[2*k+1].found, leaf[2*k+1].metric)
-                     ? leaf[2*k+1] : leaf[2*k];
-  end
-
+  // The pair winners are compared all against all, and a lower pair, which
+  // holds the lower branches, keeps a tie.
   for (genvar i = 0; i < PAIRS; i++) begin : rows
     logic [PAIRS-1:0] keeps;
 

@@ -21,12 +21,20 @@ module bre_record_link
 
   localparam int LOCK_DEPTH = 2;
   localparam int FINE_DEPTH = 4;
+  localparam int LOCK_ENTRIES = LOCK_DEPTH + 1;
+  localparam int FINE_ENTRIES = FINE_DEPTH + 1;
 
-  logic [RECORD_WIDTH-1:0] lock_buffer [LOCK_DEPTH];
+  // Each queue has one entry more than its depth. The entry at the write
+  // pointer is then always free, so an arriving record is written there
+  // without waiting for rec_ready, and only the pointers decide whether it
+  // was kept.
+  logic [RECORD_WIDTH-1:0] lock_buffer [LOCK_ENTRIES];
+  logic [1:0]              lock_read;
+  logic [1:0]              lock_write;
   logic [1:0]              lock_count;
-  logic [RECORD_WIDTH-1:0] fine_fifo [FINE_DEPTH];
-  logic [1:0]              fine_read;
-  logic [1:0]              fine_write;
+  logic [RECORD_WIDTH-1:0] fine_fifo [FINE_ENTRIES];
+  logic [2:0]              fine_read;
+  logic [2:0]              fine_write;
   logic [2:0]              fine_count;
   logic                    lock_in;
   logic                    fine_in;
@@ -45,25 +53,26 @@ module bre_record_link
   logic                    fine_full;
   logic                    lock_overflow;   // a record found the lock buffer full
   logic                    fine_overflow;
-  logic [0:0]              lock_slot;
+  logic                    next_valid;
   logic [RECORD_WIDTH-1:0] next_data;
+
+  // Next entry of a queue
+  function automatic logic [2:0] advance(input logic [2:0] pointer, input int entries);
+    return pointer == 3'(entries - 1) ? '0 : pointer + 1'b1;
+  endfunction
 
   // SOURCE OF THE NEXT RECORD
   // Waiting lock records go first, then fine records, each kind in order.
+  // The choice depends on registered state and the arriving records only.
   assign lock_in = lock_valid && !cancel;
   assign fine_in = fine_valid && !cancel;
   assign lock_waiting = lock_count != '0;
   assign fine_waiting = fine_count != '0;
-  assign load = (!rec_valid || rec_ready) && !restart;
-
-  assign present_lock_buffer = load && lock_waiting;
-  assign present_lock_in = load && !lock_waiting && lock_in;
-  assign present_fine_fifo = load && !lock_waiting && !lock_in && fine_waiting;
-  assign present_fine_in = load && !lock_waiting && !lock_in && !fine_waiting && fine_in;
+  assign next_valid = lock_waiting || lock_in || fine_waiting || fine_in;
 
   always_comb begin
     if (lock_waiting) begin
-      next_data = lock_buffer[0];
+      next_data = lock_buffer[lock_read];
     end else if (lock_in) begin
       next_data = lock_record;
     end else if (fine_waiting) begin
@@ -72,6 +81,14 @@ module bre_record_link
       next_data = fine_record;
     end
   end
+
+  // HAND-OVER
+  assign load = (!rec_valid || rec_ready) && !restart;
+
+  assign present_lock_buffer = load && lock_waiting;
+  assign present_lock_in = load && !lock_waiting && lock_in;
+  assign present_fine_fifo = load && !lock_waiting && !lock_in && fine_waiting;
+  assign present_fine_in = load && !lock_waiting && !lock_in && !fine_waiting && fine_in;
 
   // QUEUE ENTRY
   // A full queue that hands a record to the output in the same cycle has room.
@@ -89,36 +106,47 @@ module bre_record_link
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-      rec_data <= '0;
     end else if (restart) begin
       if (rec_ready) begin
         rec_valid <= 1'b0;
       end
     end else if (load) begin
-      rec_valid <= lock_waiting || lock_in || fine_waiting || fine_in;
+      rec_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_data <= '0;
+    end else if (load) begin
       rec_data <= next_data;
     end
   end
 
   // LOCK BUFFER
-  assign lock_slot = 1'(lock_count - 2'(present_lock_buffer));
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      lock_read <= '0;
+      lock_write <= '0;
       lock_count <= '0;
     end else if (restart) begin
+      lock_read <= '0;
+      lock_write <= '0;
       lock_count <= '0;
     end else begin
+      if (present_lock_buffer) begin
+        lock_read <= 2'(advance(3'(lock_read), LOCK_ENTRIES));
+      end
+      if (lock_store) begin
+        lock_write <= 2'(advance(3'(lock_write), LOCK_ENTRIES));
+      end
       lock_count <= lock_count - 2'(present_lock_buffer) + 2'(lock_store);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (present_lock_buffer) begin
-      lock_buffer[0] <= lock_buffer[1];
-    end
-    if (lock_store) begin
-      lock_buffer[lock_slot] <= lock_record;
+    if (lock_in) begin
+      lock_buffer[lock_write] <= lock_record;
     end
   end
 
@@ -133,14 +161,18 @@ module bre_record_link
       fine_write <= '0;
       fine_count <= '0;
     end else begin
-      fine_read <= fine_read + 2'(present_fine_fifo);
-      fine_write <= fine_write + 2'(fine_store);
+      if (present_fine_fifo) begin
+        fine_read <= advance(fine_read, FINE_ENTRIES);
+      end
+      if (fine_store) begin
+        fine_write <= advance(fine_write, FINE_ENTRIES);
+      end
       fine_count <= fine_count - 3'(present_fine_fifo) + 3'(fine_store);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fine_store) begin
+    if (fine_in) begin
       fine_fifo[fine_write] <= fine_record;
     end
   end

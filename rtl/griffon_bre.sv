@@ -74,6 +74,8 @@ module griffon_bre
   logic [17:0] cfg_threshold;
   logic [31:0] cfg_nco_start;
   logic [31:0] cfg_nco_spacing;
+  logic [31:0] launch_nco_start;
+  logic [31:0] launch_nco_spacing;
   logic [3:0]  cfg_quant;
   logic [31:0] cfg_uw_i;
   logic [31:0] cfg_uw_q;
@@ -272,6 +274,8 @@ module griffon_bre
     .cfg_threshold         (cfg_threshold),
     .cfg_nco_start         (cfg_nco_start),
     .cfg_nco_spacing       (cfg_nco_spacing),
+    .launch_nco_start      (launch_nco_start),
+    .launch_nco_spacing    (launch_nco_spacing),
     .cfg_quant             (cfg_quant),
     .cfg_uw_i              (cfg_uw_i),
     .cfg_uw_q              (cfg_uw_q)
@@ -309,13 +313,15 @@ module griffon_bre
 
   // NCO
   bre_nco nco (
-    .clk             (clk),
-    .rst_n           (clk_rst_n),
-    .start           (start),
-    .cfg_nco_start   (cfg_nco_start),
-    .cfg_nco_spacing (cfg_nco_spacing),
-    .start_acc       (start_acc),
-    .spacing_acc     (spacing_acc)
+    .clk                (clk),
+    .rst_n              (clk_rst_n),
+    .start              (start),
+    .cfg_nco_start      (cfg_nco_start),
+    .cfg_nco_spacing    (cfg_nco_spacing),
+    .launch_nco_start   (launch_nco_start),
+    .launch_nco_spacing (launch_nco_spacing),
+    .start_acc          (start_acc),
+    .spacing_acc        (spacing_acc)
   );
 
   // BRANCHES

@@ -35,3 +35,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the 16 chains are inserted by the flow after placement; the RTL ties scan_out low"
+
+# POWER AND IR
+# The chip's TopMetal2 trunks feed each rail at 10, 30, 50, 70 and 90% of the block's length.
+[power]
+mode = "func"
+workload = "test=workload"
+sources.VDD = [["TopMetal1", 374.220, 480.060], ["TopMetal1", 1127.020, 480.060], ["TopMetal1", 1879.820, 480.060], ["TopMetal1", 2632.620, 480.060], ["TopMetal1", 3385.420, 480.060]]
+sources.VSS = [["TopMetal1", 378.620, 480.060], ["TopMetal1", 1131.420, 480.060], ["TopMetal1", 1884.220, 480.060], ["TopMetal1", 2637.020, 480.060], ["TopMetal1", 3389.820, 480.060]]
