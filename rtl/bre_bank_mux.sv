@@ -6,7 +6,6 @@ module bre_bank_mux #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     cancel,
-  input  logic                     read_active,
   input  logic [2:0]               read_branch,
   input  logic                     read_req,
   input  logic [7:0]               read_addr,
@@ -20,6 +19,8 @@ module bre_bank_mux #(
 
   logic [BRANCHES-1:0] select;
   logic [BRANCHES-1:0] enable;      // one-hot, registered on each side
+  logic                west_read;
+  logic                east_read;
   logic [7:0]          west_addr;
   logic [7:0]          east_addr;
   logic                west_gather_valid;
@@ -34,11 +35,16 @@ module bre_bank_mux #(
   // BRANCH SELECT
   always_comb begin
     for (int k = 0; k < BRANCHES; k++) begin
-      select[k] = read_active && read_branch == 3'(k);
+      select[k] = read_branch == 3'(k);
     end
   end
 
   // REQUEST AND ADDRESS TOWARDS THE BRANCHES
+  // Each side takes only the addresses of its own reads, so the address
+  // wires of the other side stay quiet.
+  assign west_read = read_req && read_branch < 3'(WEST);
+  assign east_read = read_req && read_branch >= 3'(WEST);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= '0;
@@ -46,10 +52,14 @@ module bre_bank_mux #(
       west_addr <= '0;
       east_addr <= '0;
     end else begin
-      enable <= cancel ? '0 : select;
+      enable <= select;
       rd_req <= (cancel || !read_req) ? '0 : select;
-      west_addr <= read_addr;
-      east_addr <= read_addr;
+      if (west_read) begin
+        west_addr <= read_addr;
+      end
+      if (east_read) begin
+        east_addr <= read_addr;
+      end
     end
   end
 

@@ -16,8 +16,12 @@ module bre_cordic (
   logic signed [26:0] x;
   logic signed [26:0] y;
   logic [15:0]        z;            // 65536 units a turn, wraps
+  logic               clockwise;
   logic signed [26:0] x_shifted;
   logic signed [26:0] y_shifted;
+  logic signed [26:0] x_next;
+  logic signed [26:0] y_next;
+  logic [15:0]        z_next;
   logic [15:0]        step_angle;
 
   // SEQUENCE
@@ -70,8 +74,13 @@ module bre_cordic (
   end
 
   // ROTATION
+  // y >= 0 turns clockwise: x adds y >>> i, y subtracts x >>> i, z adds T[i].
+  assign clockwise = !y[26];
   assign x_shifted = x >>> iteration;
   assign y_shifted = y >>> iteration;
+  assign x_next = x + (y_shifted ^ {27{!clockwise}}) + 27'(!clockwise);
+  assign y_next = y + (x_shifted ^ {27{clockwise}}) + 27'(clockwise);
+  assign z_next = z + (step_angle ^ {16{!clockwise}}) + 16'(!clockwise);
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -85,15 +94,9 @@ module bre_cordic (
         z <= 16'h8000;
       end
     end else if (running) begin
-      if (y >= 0) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        z <= z + step_angle;
-      end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        z <= z - step_angle;
-      end
+      x <= x_next;
+      y <= y_next;
+      z <= z_next;
     end
   end
 

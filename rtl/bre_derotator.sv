@@ -128,10 +128,10 @@ module bre_derotator (
       terms_q[DIGITS + k] = 18'(booth_row(digit_neg_i[k], sine)) << (2 * k);
     end
     for (int k = 1; k < DIGITS; k++) begin
-      terms_i[k][2 * k - 2] = digit_i[k - 1][2];
-      terms_i[DIGITS + k][2 * k - 2] = digit_q[k - 1][2];
-      terms_q[k][2 * k - 2] = digit_q[k - 1][2];
-      terms_q[DIGITS + k][2 * k - 2] = digit_neg_i[k - 1][2];
+      terms_i[k] = terms_i[k] | (18'(digit_i[k - 1][2]) << (2 * k - 2));
+      terms_i[DIGITS + k] = terms_i[DIGITS + k] | (18'(digit_q[k - 1][2]) << (2 * k - 2));
+      terms_q[k] = terms_q[k] | (18'(digit_q[k - 1][2]) << (2 * k - 2));
+      terms_q[DIGITS + k] = terms_q[DIGITS + k] | (18'(digit_neg_i[k - 1][2]) << (2 * k - 2));
     end
     terms_i[8] = ROW_BIAS;
     terms_i[8][7:6] = 2'(digit_i[DIGITS - 1][2]) + 2'(digit_q[DIGITS - 1][2]);

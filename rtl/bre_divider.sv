@@ -3,14 +3,15 @@ module bre_divider (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               clear,
+  input  logic               load,
   input  logic               start,
-  input  logic signed [26:0] numerator,
+  input  logic signed [25:0] numerator,
   input  logic [25:0]        denominator,
   output logic signed [7:0]  quotient
 );
 
   logic               running;
-  logic [3:0]         count;        // 0 magnitude, 1 to 8 quotient bits, 9 result
+  logic [3:0]         count;        // 0 to 7 quotient bits, 8 result
   logic [26:0]        remainder;
   logic [25:0]        divisor;
   logic               negative;
@@ -29,7 +30,7 @@ module bre_divider (
       count <= '0;
     end else if (running) begin
       count <= count + 4'd1;
-      if (count == 4'd9) begin
+      if (count == 4'd8) begin
         running <= 1'b0;
       end
     end
@@ -41,15 +42,12 @@ module bre_divider (
   assign trial = 28'(remainder) - 28'(divisor);
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      remainder <= numerator;
+    if (load) begin
+      negative <= numerator[25];
+      remainder <= numerator[25] ? 27'(-numerator) : 27'(numerator);
+    end else if (start) begin
       divisor <= denominator;
-    end else if (running && count == 4'd0) begin
-      negative <= remainder[26];
-      if (remainder[26]) begin
-        remainder <= -remainder;
-      end
-    end else if (running && count <= 4'd8) begin
+    end else if (running && count <= 4'd7) begin
       if (trial >= 0) begin
         remainder <= {trial[25:0], 1'b0};
         bits <= {bits[6:0], 1'b1};

@@ -24,8 +24,7 @@ module bre_fine_compute (
 );
 
   logic               frequency_pass;   // CORDIC works on the frequency angle
-  logic [3:0]         step;             // 10 when idle
-  logic [2:0]         product_index;
+  logic [3:0]         step;             // 15 when idle
   logic               cordic_start;
   logic               cordic_done;
   logic signed [26:0] cordic_x;
@@ -50,32 +49,34 @@ module bre_fine_compute (
 
   logic signed [12:0] factor_a;
   logic signed [12:0] factor_b;
+  logic               factor_negate;
   logic signed [12:0] operand_a;
   logic signed [12:0] operand_b;
   logic signed [19:0] partial_low;
   logic signed [18:0] partial_high;
+  logic               sum_first;
   logic signed [25:0] product_base;
   logic signed [25:0] product_sum;
-  logic [24:0]        energy_early;
   logic signed [23:0] frequency_x;
+  logic               divider_load;
   logic               divider_start;
-  logic signed [26:0] timing_numerator;
-  logic [25:0]        timing_denominator;
   logic signed [7:0]  timing;
   logic signed [11:0] phase;
 
   // HAND-OVER FROM THE READ STAGE
-  assign sums_taken = sums_valid && !cancel && !busy;
+  // cancel is left out of sums_taken to keep it off the load enables. Every
+  // register that a hand-over starts is cleared by cancel with priority.
+  assign sums_taken = sums_valid && !busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       frequency_pass <= 1'b0;
-      step <= 4'd10;
+      step <= 4'd15;
     end else if (cancel) begin
       busy <= 1'b0;
       frequency_pass <= 1'b0;
-      step <= 4'd10;
+      step <= 4'd15;
     end else if (sums_taken) begin
       busy <= 1'b1;
       step <= '0;
@@ -86,7 +87,7 @@ module bre_fine_compute (
       end else if (cordic_done) begin
         frequency_pass <= 1'b1;
       end
-      if (busy && step != 4'd10) begin
+      if (busy && step != 4'd15) begin
         step <= step + 4'd1;
       end
     end
@@ -111,43 +112,45 @@ module bre_fine_compute (
   end
 
   // PRODUCT SCHEDULE
-  // Steps 0 to 7 pick the factors of Ee, El, B' conj(A') real and imaginary,
-  // two products each, the second of a pair at an odd step.
-  assign product_index = step[2:0];
-
+  // Steps 0 to 11 pick the factors of El - Ee and El + Ee (four products
+  // each), then of the real and imaginary part of B' conj(A') (two each).
   always_comb begin
-    case (product_index)
-      3'd0: begin
-        factor_a = early_held_i;
-        factor_b = early_held_i;
-      end
-      3'd1: begin
-        factor_a = early_held_q;
-        factor_b = early_held_q;
-      end
-      3'd2: begin
+    factor_negate = 1'b0;
+    case (step)
+      4'd0, 4'd4: begin
         factor_a = late_held_i;
         factor_b = late_held_i;
       end
-      3'd3: begin
+      4'd1, 4'd5: begin
         factor_a = late_held_q;
         factor_b = late_held_q;
       end
-      3'd4: begin
+      4'd2, 4'd6: begin
+        factor_a = early_held_i;
+        factor_b = early_held_i;
+        factor_negate = step == 4'd2;
+      end
+      4'd3, 4'd7: begin
+        factor_a = early_held_q;
+        factor_b = early_held_q;
+        factor_negate = step == 4'd3;
+      end
+      4'd8: begin
         factor_a = 13'(half_b_held_i);
         factor_b = 13'(half_a_held_i);
       end
-      3'd5: begin
+      4'd9: begin
         factor_a = 13'(half_b_held_q);
         factor_b = 13'(half_a_held_q);
       end
-      3'd6: begin
+      4'd10: begin
         factor_a = 13'(half_b_held_q);
         factor_b = 13'(half_a_held_i);
       end
       default: begin
         factor_a = 13'(half_b_held_i);
-        factor_b = -13'(half_a_held_q);
+        factor_b = 13'(half_a_held_q);
+        factor_negate = 1'b1;
       end
     endcase
   end
@@ -158,50 +161,52 @@ module bre_fine_compute (
   // keep the tree inside one cycle.
   always_ff @(posedge clk) begin
     operand_a <= factor_a;
-    operand_b <= factor_b;
+    operand_b <= factor_negate ? -factor_b : factor_b;
     partial_low <= operand_a * $signed({1'b0, operand_b[6:0]});
     partial_high <= operand_a * $signed(operand_b[12:7]);
   end
 
-  assign product_base = step[0] ? product_sum : 26'sd0;
+  // Product k is added at step k + 2. A new sum starts with products 0, 4, 8
+  // and 10.
+  assign sum_first = step == 4'd2 || step == 4'd6 || step == 4'd10 || step == 4'd12;
+  assign product_base = sum_first ? 26'sd0 : product_sum;
 
   always_ff @(posedge clk) begin
-    if (step >= 4'd2 && step <= 4'd9) begin
+    if (step >= 4'd2 && step <= 4'd13) begin
       product_sum <= product_base + 26'(partial_low) + (26'(partial_high) <<< 7);
     end
   end
 
-  // DESTINATIONS
-  // Ee is in product_sum at step 4, El at step 6, the real part at step 8 and
-  // the imaginary part from step 10 on.
+  // TIMING
+  // El - Ee is in product_sum at step 6, El + Ee at step 10. El + Ee can reach
+  // 2^26 - 1 and is read unsigned, every other sum fits 26 bits signed.
+  assign divider_load = step == 4'd6;
+  assign divider_start = step == 4'd10;
+
+  bre_divider divider (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (cancel),
+    .load         (divider_load),
+    .start        (divider_start),
+    .numerator    (product_sum),
+    .denominator  (product_sum),
+    .quotient     (timing)
+  );
+
+  // FREQUENCY OPERANDS
+  // The real part is in product_sum at step 12, the imaginary part from step 14
+  // on. The phase angle ends at step 15, so both are ready for the second pass.
   always_ff @(posedge clk) begin
-    if (step == 4'd4) begin
-      energy_early <= product_sum[24:0];
-    end
-    if (step == 4'd8) begin
+    if (step == 4'd12) begin
       frequency_x <= product_sum[23:0];
     end
   end
 
-  // TIMING
-  assign divider_start = busy && step == 4'd6;
-  assign timing_numerator = 27'(product_sum) - 27'(energy_early);
-  assign timing_denominator = 26'(product_sum) + 26'(energy_early);
-
-  bre_divider divider (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .clear       (cancel),
-    .start       (divider_start),
-    .numerator   (timing_numerator),
-    .denominator (timing_denominator),
-    .quotient    (timing)
-  );
-
   // PHASE, THEN FREQUENCY
   assign ontime_i = 18'(half_a_i) + 18'(half_b_i);
   assign ontime_q = 18'(half_a_q) + 18'(half_b_q);
-  assign cordic_start = sums_taken || (busy && cordic_done && !frequency_pass && !cancel);
+  assign cordic_start = sums_taken || (cordic_done && !frequency_pass);
 
   always_comb begin
     if (sums_taken) begin
@@ -232,7 +237,7 @@ module bre_fine_compute (
 
   // RECORD
   // The fields are held registers, stable while fine_valid is high.
-  assign fine_valid = busy && cordic_done && frequency_pass;
+  assign fine_valid = cordic_done && frequency_pass;
   assign fine_record = {2'b10, search, slot, offset, branch, timing, cordic_angle, phase, frame};
 
 endmodule

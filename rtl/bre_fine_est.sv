@@ -28,7 +28,7 @@ module bre_fine_est #(
   logic               clock_enable;
   logic               read_busy;
   logic               compute_busy;
-  logic               read_active;
+  logic [2:0]         read_branch;
   logic               read_req;
   logic [7:0]         read_addr;
   logic               word_valid;
@@ -78,7 +78,7 @@ module bre_fine_est #(
     .search_num     (search_num),
     .busy           (read_busy),
     .fine_busy      (fine_busy),
-    .read_active    (read_active),
+    .read_branch    (read_branch),
     .read_req       (read_req),
     .read_addr      (read_addr),
     .word_valid     (word_valid),
@@ -107,8 +107,7 @@ module bre_fine_est #(
     .clk         (gated_clk),
     .rst_n       (rst_n),
     .cancel      (cancel),
-    .read_active (read_active),
-    .read_branch (record_branch),
+    .read_branch (read_branch),
     .read_req    (read_req),
     .read_addr   (read_addr),
     .word_valid  (word_valid),

@@ -14,7 +14,7 @@ module bre_fine_read (
   input  logic [5:0]         search_num,
   output logic               busy,
   output logic               fine_busy,
-  output logic               read_active,
+  output logic [2:0]         read_branch,
   output logic               read_req,
   output logic [7:0]         read_addr,
   input  logic               word_valid,
@@ -41,8 +41,11 @@ module bre_fine_read (
   logic               accept;
   logic [8:0]         first_sample;
   logic [5:0]         issued;
+  logic               request_gap;     // a request left in the cycle before
+  logic [7:0]         next_addr;
   logic [5:0]         received;
   logic               word_taken;
+  logic               read_active;     // words still to come
   logic               odd_start;       // sample e-63 is the odd sample of its word
   logic               early_uw_i;
   logic               early_uw_q;
@@ -83,9 +86,18 @@ module bre_fine_read (
   logic signed [16:0] ontime_next_i;
   logic signed [16:0] ontime_next_q;
 
+  // SYMBOL TERMS
   // Symbol term of a sample from its sum s = DI + DQ and difference d = DI - DQ.
   // With UW signs a and b (1 is negative) the real part is +-s or +-d, and so is
   // the imaginary part, so each accumulator only adds or subtracts one operand.
+  function automatic logic signed [17:0] add_or_subtract(
+    input logic signed [17:0] accumulator,
+    input logic signed [12:0] operand,
+    input logic               subtract
+  );
+    return accumulator + (18'(operand) ^ {18{subtract}}) + 18'(subtract);
+  endfunction
+
   function automatic logic signed [17:0] accumulate_re(
     input logic signed [17:0] accumulator,
     input logic signed [12:0] sum,
@@ -93,9 +105,7 @@ module bre_fine_read (
     input logic               a,
     input logic               b
   );
-    logic signed [12:0] operand;
-    operand = (a ^ b) ? difference : sum;
-    return a ? accumulator - 18'(operand) : accumulator + 18'(operand);
+    return add_or_subtract(accumulator, (a ^ b) ? difference : sum, a);
   endfunction
 
   function automatic logic signed [17:0] accumulate_im(
@@ -105,12 +115,11 @@ module bre_fine_read (
     input logic               a,
     input logic               b
   );
-    logic signed [12:0] operand;
-    operand = (a ^ b) ? sum : difference;
-    return b ? accumulator + 18'(operand) : accumulator - 18'(operand);
+    return add_or_subtract(accumulator, (a ^ b) ? sum : difference, !b);
   endfunction
 
   // DETECTION
+  // A detection is also taken in the cycle that hands the sums over.
   assign accept = det_valid && !cancel && (!busy || sums_taken);
   assign first_sample = det_sample - 9'd63;
 
@@ -142,25 +151,24 @@ module bre_fine_read (
   end
 
   // READ REQUESTS
-  // One request every second cycle, words (e-63)>>1 to (e+1)>>1 modulo 256.
+  // Words (e-63)>>1 to (e+1)>>1 modulo 256, one request every second cycle.
+  // The first one leaves in the cycle of the detection, so the bank mux
+  // registers it together with the detected branch.
+  assign read_req = accept || (busy && !request_gap && issued != 6'(WORDS));
+  assign read_addr = accept ? first_sample[8:1] : next_addr;
+  assign read_branch = accept ? det_branch : record_branch;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_req <= 1'b0;
-      read_addr <= '0;
+      request_gap <= 1'b0;
       issued <= '0;
-    end else if (cancel) begin
-      read_req <= 1'b0;
-      issued <= '0;
-    end else if (accept) begin
-      read_req <= 1'b1;
-      read_addr <= first_sample[8:1];
-      issued <= 6'd1;
-    end else if (read_req) begin
-      read_req <= 1'b0;
-    end else if (busy && issued != 6'(WORDS)) begin
-      read_req <= 1'b1;
-      read_addr <= read_addr + 8'd1;
-      issued <= issued + 6'd1;
+      next_addr <= '0;
+    end else begin
+      request_gap <= read_req;
+      if (read_req) begin
+        issued <= accept ? 6'd1 : issued + 6'd1;
+        next_addr <= read_addr + 8'd1;
+      end
     end
   end
 

@@ -1,0 +1,40 @@
+Project checks on bad inputs
+============================
+
+Every check that the project writes was run once on an input that it must
+reject. These runs used scratch copies of the RTL, the configuration or the
+placed database; nothing of them is committed except the two cases in
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - ``tests/xprop/run.sh``
+     - copy of the RTL with the reset of ``rec_valid`` replaced by a hold
+     - ``XPROP FAIL after reset: rec_valid=x ...`` then ``XPROP FAIL 2``
+   * - ``flow/ci_constraints.tcl``
+     - ``tests/cases/ci_constraints_unmatched_port.sdc``
+     - ``FAIL: ... get_ports smp_x matches nothing`` and
+       ``FAIL: ... check_setup reports unconstrained or unclocked paths``
+   * - ``tools/check_floorplan.tcl``
+     - ``tests/cases/check_floorplan_narrow_halo.mk``
+     - ``FAIL: macro halo 10 10 is below 20 um`` and
+       ``FAIL: signals route up to TopMetal1, not Metal5``
+   * - ``tools/check_floorplan.tcl``
+     - placed database with buffer 0 turned the wrong way and history
+       macro 2 moved 50 um west
+     - ``FAIL: buffer 0 has its pins facing west, not east``,
+       ``FAIL: centre history channel is 29.997 um``, rows and cells in the
+       halo, south pins outside the channel (48 problems)
+   * - ``flow/ci_layout.tcl``
+     - the same database, with one supply pin left unconnected
+     - ``FAIL: macro history/macros\[2\].sram/sram at (1872077, 11340) is off
+       the manufacturing grid`` and ``FAIL: supply pin fanout10885/VDD is not
+       on a POWER net``
+
+The bench's own checks were seen to fail on planted faults in a behavioural
+stand-in of the top (18 faults, each failing its run), and the sign-off
+mutant check draws further faults from the RTL itself.
