@@ -24,6 +24,8 @@ module bre_correlator (
   logic [1:0][6:0]    half_q_next;
   logic [1:0][6:0]    half_i;
   logic [1:0][6:0]    half_q;
+  logic [3:0]         byte_ones_i [4];
+  logic [3:0]         byte_ones_q [4];
   logic [5:0]         ones_i;            // ones of UW_I
   logic [5:0]         ones_q;            // ones of UW_Q
   logic signed [9:0]  bias_i;
@@ -86,17 +88,26 @@ module bre_correlator (
   end
 
   // BIAS
-  always_comb begin
-    ones_i = '0;
-    ones_q = '0;
-    for (int j = 0; j < SYMBOLS; j++) begin
-      ones_i += 6'(cfg_uw_i[j]);
-      ones_q += 6'(cfg_uw_q[j]);
+  // The UW is static during a search and first used 63 samples after the start, so the
+  // ones count takes two register stages: bytes first, then the sum.
+  function automatic logic [3:0] byte_ones(input logic [7:0] bits);
+    logic [1:0] pair [4];
+    for (int k = 0; k < 4; k++) begin
+      pair[k] = 2'(bits[2 * k]) + 2'(bits[2 * k + 1]);
+    end
+    return (4'(pair[0]) + 4'(pair[1])) + (4'(pair[2]) + 4'(pair[3]));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      byte_ones_i[b] <= byte_ones(cfg_uw_i[8 * b +: 8]);
+      byte_ones_q[b] <= byte_ones(cfg_uw_q[8 * b +: 8]);
     end
   end
 
-  // Registered because the UW is static during a search and is first used
-  // 63 samples after the start.
+  assign ones_i = (6'(byte_ones_i[0]) + 6'(byte_ones_i[1])) + (6'(byte_ones_i[2]) + 6'(byte_ones_i[3]));
+  assign ones_q = (6'(byte_ones_q[0]) + 6'(byte_ones_q[1])) + (6'(byte_ones_q[2]) + 6'(byte_ones_q[3]));
+
   always_ff @(posedge clk) begin
     bias_i <= 10'(ones_i) + 10'(ones_q) - 10'sd256;
     bias_q <= 10'(ones_i) - 10'(ones_q);
