@@ -20,6 +20,10 @@ module bre_correlator (
   logic [SYMBOLS-1:0] swap;              // term takes the other component
   logic [2:0]         term_i [SYMBOLS];  // offset binary terms of VI
   logic [2:0]         term_q [SYMBOLS];  // offset binary terms of VQ
+  logic [3:0]         pair_i [2][8];
+  logic [3:0]         pair_q [2][8];
+  logic [4:0]         quad_i [2][4];
+  logic [4:0]         quad_q [2][4];
   logic [1:0][6:0]    half_i_next;
   logic [1:0][6:0]    half_q_next;
   logic [1:0][6:0]    half_i;
@@ -71,14 +75,20 @@ module bre_correlator (
   end
 
   // HALF SUMS
+  // Written as a balanced tree, since a chain of 16 additions mapped into a ripple of
+  // 14 XOR levels in one branch.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      half_i_next[h] = '0;
-      half_q_next[h] = '0;
-      for (int k = 0; k < HALF; k++) begin
-        half_i_next[h] += 7'(term_i[HALF * h + k]);
-        half_q_next[h] += 7'(term_q[HALF * h + k]);
+      for (int k = 0; k < 8; k++) begin
+        pair_i[h][k] = 4'(term_i[HALF * h + 2 * k]) + 4'(term_i[HALF * h + 2 * k + 1]);
+        pair_q[h][k] = 4'(term_q[HALF * h + 2 * k]) + 4'(term_q[HALF * h + 2 * k + 1]);
       end
+      for (int k = 0; k < 4; k++) begin
+        quad_i[h][k] = 5'(pair_i[h][2 * k]) + 5'(pair_i[h][2 * k + 1]);
+        quad_q[h][k] = 5'(pair_q[h][2 * k]) + 5'(pair_q[h][2 * k + 1]);
+      end
+      half_i_next[h] = (7'(quad_i[h][0]) + 7'(quad_i[h][1])) + (7'(quad_i[h][2]) + 7'(quad_i[h][3]));
+      half_q_next[h] = (7'(quad_q[h][0]) + 7'(quad_q[h][1])) + (7'(quad_q[h][2]) + 7'(quad_q[h][3]));
     end
   end
 
