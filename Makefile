@@ -5,7 +5,7 @@ WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/griffon_bre/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route gds ci ci-flow clean-flow
+.PHONY: synth floorplan place cts route gds picture ci ci-flow clean-flow
 
 # FLOW STAGES
 synth:
@@ -25,6 +25,13 @@ route:
 
 gds:
 	$(ORFS) finish
+
+# LAYOUT PICTURE
+picture:
+	mkdir -p build/picture
+	echo "read_db $(RESULTS)/3_place.odb; write_def build/picture/griffon_bre_placed.def" > build/picture/def.tcl
+	openroad -no_splash -exit build/picture/def.tcl
+	$(PYTHON_EXE) tools/layout_picture.py build/picture/griffon_bre_placed.def runs/griffon_bre_placed.png
 
 # CI
 ci:

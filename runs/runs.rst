@@ -1,0 +1,65 @@
+Runs
+====
+
+Every run below is a flow run of the full design on this machine, 8 threads.
+Timing is at the slow corner (1.08 V, 125 C). Placement figures have ideal
+clocks and placement parasitics; cts figures have propagated clocks. The SDC
+named is the one the figure was read with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - placed-1
+     - 691bf8f
+     - detailed placement
+     - -7.41 (flow SDC)
+     - -14,382.85
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - ``placed_1_cancel_fanout.rst``
+   * - placed-2
+     - fa2301f
+     - detailed placement
+     - -4.25 (flow SDC)
+     - -14,741.26
+     - not read
+     - not routed
+     - not routed
+     - 1,899,255 um2, 54%
+     - ``placed_2_configuration_broadcast.rst``
+   * - placed-3
+     - 2c93d60
+     - detailed placement
+     - -3.951 (func)
+     - -732.1
+     - -0.553
+     - not routed
+     - not routed
+     - 1,950,301 um2, 56%
+     - ``cts_1_clock_tree_trial.rst``
+   * - cts-1
+     - 2c93d60
+     - clock tree, setup and hold repair
+     - -1.511 (func)
+     - -33.9
+     - +0.111
+     - not routed
+     - not routed
+     - not read
+     - ``cts_1_clock_tree_trial.rst``
+
+The cell count by unit of the first synthesis is in the plan, section "Size
+and floorplan". The checks that the project writes were each run once on a
+bad input; ``checks_on_bad_inputs.rst`` lists them.

@@ -11,8 +11,9 @@ ten SRAM macros (six 256x48 sample buffers, four 256x64 history memories).
 
 ![Placed layout](runs/griffon_bre_placed.png)
 
-The picture is the placed design of run placed-3: the six buffer columns, the
-history row on the south edge, and the cells of each section between them.
+The picture is run placed-3 (`make picture`): the six buffer columns, the
+history row on the south edge with the central channel for the record pins,
+and the cells of each section between them.
 
 ## Status
 
@@ -22,16 +23,16 @@ sign-off run are not done yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slow corner | 7.299 ns (137 MHz) | placed WNS -4.21 ns before timing repair | placed-3 |
+| main clock, slow corner | 7.299 ns (137 MHz) | WNS -1.511 ns, TNS -33.9 ns in func mode after the clock tree and repair; -3.951 ns at placement before repair | cts-1, placed-3 |
 | lock record latency | at most 15 cycles | 14 cycles | bench `workload`, commit 2c93d60 |
 | throughput | at least 1.0 sample per cycle | 1.0 | bench `workload`, commit 2c93d60 |
 | branches | 6 to 8 | 6 | first synthesis |
 | cells | about 32,000 (ceiling 64,000) | 58,848 without buffers and ties | first synthesis |
 | outline | 4:1 | core 3,744 x 937.44 um (3.99:1) | placed-3 |
-| starting utilization | 52% | 52% at the floorplan | placed-3 |
+| starting utilization | 52% | 50% at the floorplan, 56% after placement repair | placed-3 |
 | coverage | 90% lines and branches | passed | signoff coverage, commit 7ee5f05 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff mutants, commit 7ee5f05 |
-| clock skew, insertion delay | 0.6 ns, 3.0 ns | not measured, no clock tree yet | |
+| clock skew, insertion delay | 0.6 ns, 3.0 ns | not measured by the project's script yet; registers clocked 2.5 to 3.1 ns after the pin in the first tree | cts-1 |
 | setup uncertainty, hold | 0.22 ns, 50 ps | in every mode's SDC | signoff early, placed-3 |
 | port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port | in every mode's SDC, at the mean clock arrival | signoff early, placed-3 |
 | static IR drop | 1.6% per rail at the virus power | not measured | |
@@ -49,15 +50,19 @@ Closed:
 Open (no full `signoff run` has been made yet, so `signoff/pending` does not
 exist yet):
 
-- setup timing at placement (run placed-3 in `runs/`); the remaining paths
-  are the branch's sine table stage, the reset tree and the correlator
+- setup timing: after the first clock tree the worst paths were the
+  correlator's bias and half sums (fixed in commits c875734 and 8636b35, not
+  yet run through the flow) and a tail of -0.2 to -0.4 ns paths (run cts-1)
+- the clock tree's structure: insertion delay near its 3.0 ns limit, and the
+  gated branches arriving early
 - clock tree, hold repair at the SRAM inputs, routing, GDS and the full
   `signoff run`, with power and static IR on the power-virus workload
 - the hand-off views and the project's clock, scan shift and utilization
   scripts on the final netlist
 - the size, 1.8 times the plan's estimate (`doc/plan.rst`, "Size and floorplan")
 
-The figures above come from commit 2c93d60 unless the table names another.
+The timing and area figures above come from commit 2c93d60, and the bench
+figures from the commits the table names.
 
 ## Use
 
