@@ -27,6 +27,7 @@
     "rtl/bre_search_ctrl.sv",
     "rtl/bre_sine_table.sv",
     "rtl/bre_slot_peak.sv",
+    "rtl/bre_sram_capture.sv",
     "rtl/bre_sram_buffer.sv",
     "rtl/bre_sram_history.sv",
     "rtl/bre_sync.sv",

@@ -30,10 +30,6 @@ module bre_sram_history (
 );
 
   logic [63:0] sram_dout;
-  logic        read_issued;
-  logic        func_read_issued;
-  logic [63:0] expected;
-  logic        mismatch;
 
   // MACRO
   RM_IHPSG13_1P_256x64_c2_bm_bist sram (
@@ -56,36 +52,25 @@ module bre_sram_history (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // READ CAPTURE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_issued      <= 1'b0;
-      func_read_issued <= 1'b0;
-      rd_done          <= 1'b0;
-    end else begin
-      read_issued      <= bist_en ? (bist_men & bist_ren) : (men & ren);
-      func_read_issued <= !bist_en & men & ren;
-      rd_done          <= func_read_issued;
-    end
-  end
-
-  // Read data settles late in the cycle, so only the load enable sits ahead of this register
-  always_ff @(posedge clk) begin
-    if (read_issued)
-      dout_q <= sram_dout;
-  end
-
-  // BIST COMPARE
-  assign expected = {32{bist_exp_odd, bist_exp_even}};
-  assign mismatch = |(dout_q ^ expected);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      bist_fail <= 1'b0;
-    else if (bist_clear)
-      bist_fail <= 1'b0;
-    else if (bist_cmp && mismatch)
-      bist_fail <= 1'b1;
-  end
+  // READ CAPTURE AND BIST COMPARE
+  bre_sram_capture #(
+    .WIDTH (64)
+  ) capture (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .men           (men),
+    .ren           (ren),
+    .bist_en       (bist_en),
+    .bist_men      (bist_men),
+    .bist_ren      (bist_ren),
+    .sram_dout     (sram_dout),
+    .dout_q        (dout_q),
+    .rd_done       (rd_done),
+    .bist_cmp      (bist_cmp),
+    .bist_exp_even (bist_exp_even),
+    .bist_exp_odd  (bist_exp_odd),
+    .bist_clear    (bist_clear),
+    .bist_fail     (bist_fail)
+  );
 
 endmodule
