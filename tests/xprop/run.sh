@@ -19,4 +19,5 @@ iverilog -g2012 -DFUNCTIONAL -o "$out/xprop.vvp" \
   "$root/tests/xprop/griffon_bre_xprop_tb.sv" 2>&1 | tee "$out/compile.log"
 
 vvp -n "$out/xprop.vvp" | tee "$out/run.log"
-tail -n 1 "$out/run.log" | grep -qx "XPROP PASS"
+grep -qx "XPROP PASS" "$out/run.log"
+! grep -q "XPROP FAIL" "$out/run.log"
