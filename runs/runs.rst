@@ -59,6 +59,26 @@ named is the one the figure was read with.
      - not routed
      - not read
      - ``cts_1_clock_tree_trial.rst``
+   * - placed-4
+     - 8636b35
+     - detailed placement
+     - -5.724 (func)
+     - -446.1
+     - -0.523
+     - not routed
+     - not routed
+     - 1,967,380 um2, 56%
+     - ``cts_2_correlator_fixes.rst``
+   * - cts-2
+     - 8636b35
+     - clock tree, setup and hold repair
+     - -0.737 (func)
+     - -26.2
+     - +0.092
+     - not routed
+     - not routed
+     - not read
+     - ``cts_2_correlator_fixes.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size
 and floorplan". The checks that the project writes were each run once on a

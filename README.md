@@ -23,16 +23,16 @@ sign-off run are not done yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slow corner | 7.299 ns (137 MHz) | WNS -1.511 ns, TNS -33.9 ns in func mode after the clock tree and repair; -3.951 ns at placement before repair | cts-1, placed-3 |
-| lock record latency | at most 15 cycles | 14 cycles | bench `workload`, commit 2c93d60 |
-| throughput | at least 1.0 sample per cycle | 1.0 | bench `workload`, commit 2c93d60 |
+| main clock, slow corner | 7.299 ns (137 MHz) | WNS -0.737 ns, TNS -26.2 ns, 127 endpoints, in func mode after the clock tree and repair | cts-2 |
+| lock record latency | at most 15 cycles | 14 cycles | bench `workload`, commit fd79f6f |
+| throughput | at least 1.0 sample per cycle | 1.0 | bench `workload`, commit fd79f6f |
 | branches | 6 to 8 | 6 | first synthesis |
 | cells | about 32,000 (ceiling 64,000) | 58,848 without buffers and ties | first synthesis |
 | outline | 4:1 | core 3,744 x 937.44 um (3.99:1) | placed-3 |
 | starting utilization | 52% | 50% at the floorplan, 56% after placement repair | placed-3 |
-| coverage | 90% lines and branches | passed | signoff coverage, commit 7ee5f05 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff mutants, commit 7ee5f05 |
-| clock skew, insertion delay | 0.6 ns, 3.0 ns | not measured by the project's script yet; registers clocked 2.5 to 3.1 ns after the pin in the first tree | cts-1 |
+| coverage | 90% lines and branches | passed | signoff coverage, commit fd79f6f |
+| mutants | 26 of 30, 14 of 20 | passed; survivors listed below | signoff mutants, commit fd79f6f |
+| clock skew, insertion delay | 0.6 ns, 3.0 ns | not measured by a project script yet; registers clocked about 2.5 to 3.1 ns after the pin | cts-1, cts-2 |
 | setup uncertainty, hold | 0.22 ns, 50 ps | in every mode's SDC | signoff early, placed-3 |
 | port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port | in every mode's SDC, at the mean clock arrival | signoff early, placed-3 |
 | static IR drop | 1.6% per rail at the virus power | not measured | |
@@ -50,9 +50,10 @@ Closed:
 Open (no full `signoff run` has been made yet, so `signoff/pending` does not
 exist yet):
 
-- setup timing: after the first clock tree the worst paths were the
-  correlator's bias and half sums (fixed in commits c875734 and 8636b35, not
-  yet run through the flow) and a tail of -0.2 to -0.4 ns paths (run cts-1)
+- setup timing: after the clock tree and repair the worst path is -0.737 ns
+  (branch 4's metric, 0.28 ns of it skew inside the branch), followed by the
+  correlator half sums, the quantizer and the CORDIC step (run cts-2); the
+  aim of a worst slack within about 5% of the period (-0.36 ns) is not met
 - the clock tree's structure: insertion delay near its 3.0 ns limit, and the
   gated branches arriving early
 - clock tree, hold repair at the SRAM inputs, routing, GDS and the full
@@ -60,9 +61,17 @@ exist yet):
 - the hand-off views and the project's clock, scan shift and utilization
   scripts on the final netlist
 - the size, 1.8 times the plan's estimate (`doc/plan.rst`, "Size and floorplan")
+- mutants that survive the bench (the bar is met): the BIST enable falling
+  one cycle earlier, the fine compute stage's busy test, the fine estimator's
+  clock-gate enable, the compute stage's offset register enable, the record
+  link's overflow flag without reset, peak select's `!cancel` and pair
+  comparison when the lower branch has no candidate, and the history's
+  `win_first` test; the pair comparison one is a real gap of the bench
 
-The timing and area figures above come from commit 2c93d60, and the bench
-figures from the commits the table names.
+The timing figures above come from the RTL of commit 8636b35 (runs placed-4
+and cts-2), the floorplan figures from commit 2c93d60 (placed-3), and the bench
+figures from the commits the table names. Later commits changed no logic
+(the SRAM wrappers' shared capture module is the same logic).
 
 ## Use
 
