@@ -18,7 +18,7 @@ before any timing repair:
 The start decision (``ready``, the ``acq_req`` edge and ``mbist_q``) went
 through ``restart`` into a combinational ``cancel``, which was buffered across
 the 3.7 mm strip into every unit and then through the fine estimator's
-address logic. The contract of the units had allowed the cancel in the start
+address logic. The unit interfaces had allowed the cancel in the start
 cycle itself.
 
 Fix (commit 5659c42): ``cancel`` and ``restart`` come from registers one cycle
