@@ -18,8 +18,8 @@ and the cells of each section between them.
 ## Status
 
 The design is **not signed off**. The RTL, the bench and the flow through
-placement are complete at full size; the clock tree, routing, GDS and the full
-sign-off run are not done yet.
+placement are complete at full size, and the clock tree stage has been run as
+a trial; routing, GDS and the full sign-off run are not done yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,8 +33,8 @@ sign-off run are not done yet.
 | coverage | 90% lines and branches | passed | signoff coverage, commit fd79f6f |
 | mutants | 26 of 30, 14 of 20 | passed; survivors listed below | signoff mutants, commit fd79f6f |
 | clock skew, insertion delay | 0.6 ns, 3.0 ns | not measured by a project script yet; registers clocked about 2.5 to 3.1 ns after the pin | cts-1, cts-2 |
-| setup uncertainty, hold | 0.22 ns, 50 ps | in every mode's SDC | signoff early, placed-3 |
-| port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port | in every mode's SDC, at the mean clock arrival | signoff early, placed-3 |
+| setup uncertainty, hold | 0.22 ns, 50 ps | in every mode's SDC | `signoff run --early` in CI |
+| port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port | in every mode's SDC, at the mean clock arrival | `signoff run --early` in CI |
 | static IR drop | 1.6% per rail at the virus power | not measured | |
 
 Closed:
@@ -56,8 +56,8 @@ exist yet):
   aim of a worst slack within about 5% of the period (-0.36 ns) is not met
 - the clock tree's structure: insertion delay near its 3.0 ns limit, and the
   gated branches arriving early
-- clock tree, hold repair at the SRAM inputs, routing, GDS and the full
-  `signoff run`, with power and static IR on the power-virus workload
+- routing, GDS and the full `signoff run`, with power and static IR on the
+  power-virus workload, and the count of hold cells at the SRAM inputs
 - the hand-off views and the project's clock, scan shift and utilization
   scripts on the final netlist
 - the size, 1.8 times the plan's estimate (`doc/plan.rst`, "Size and floorplan")
