@@ -5,7 +5,7 @@ WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/griffon_bre/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route gds picture ci ci-flow clean-flow
+.PHONY: synth floorplan place cts route gds picture ci ci-flow floorplan-check clock views signoff clean-flow
 
 # FLOW STAGES
 synth:
@@ -35,7 +35,7 @@ picture:
 
 # CI
 ci:
-	tools/ci.sh
+	tools/checks.sh ci
 
 # Runs the flow through global placement, then holds the placed design to every mode's
 # constraints, to legal macros and connected supplies, and to the floorplan and scan targets.
@@ -53,7 +53,48 @@ ci-flow:
 		CHECK_SDC=$$sdc $(CHECK) flow/ci_constraints.tcl || exit 1; \
 	done
 	$(CHECK) flow/ci_layout.tcl
+	$(MAKE) --no-print-directory floorplan-check
+
+floorplan-check:
 	$(CHECK) tools/check_floorplan.tcl
+
+# CLOCK TREE
+# Insertion delay and skew of each clock over every sink, the SRAM clock pins and the port
+# registers, one corner a session.
+CLOCK_CORNER ?= slow
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_LIBS_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+CLOCK_LIBS_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+clock:
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_LIBS="$(CLOCK_LIBS_$(CLOCK_CORNER))" \
+		CONSTRAINTS_DIR=$(CURDIR)/constraints openroad -no_splash -exit tools/clock_tree.tcl
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, since with several corners
+# loaded the fast view takes the slow corner's clock-to-output.
+VIEWS := build/views
+views:
+	for corner in slow typ fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/griffon_bre.gds
+	cp $(RESULTS)/griffon_bre.lef $(VIEWS)/griffon_bre.lef
+	for corner in slow typ fast; do cp $(RESULTS)/griffon_bre_$$corner.lib $(VIEWS)/griffon_bre_$$corner.lib || exit 1; done
+	cp $(RESULTS)/6_final.v $(VIEWS)/griffon_bre.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/griffon_bre.spef
+	cp constraints/griffon_bre_func.sdc constraints/griffon_bre_shift.sdc constraints/griffon_bre_mbist.sdc \
+		constraints/griffon_bre_interface.sdc $(VIEWS)/
+
+# FULL SIGN-OFF
+# The flow from synthesis to GDS, then the sign-off command in every mode and corner and
+# the project's own scripts. It takes hours and runs outside CI.
+signoff: gds
+	tools/checks.sh signoff
 
 clean-flow:
 	rm -rf $(WORK_HOME)/*/ihp-sg13g2/griffon_bre/$(FLOW_VARIANT)

@@ -89,7 +89,10 @@ export ENABLE_DPO = 0
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree as well
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The trunk crosses a 3,744 um strip. Buffers 250 um apart drive their wire with little
+# loss on this kit, where 100 um put twenty buf_16 in series and 2.8 ns of insertion delay.
+export CTS_BUF_DISTANCE = 250
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.0
@@ -98,4 +101,5 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.08
 
 # ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

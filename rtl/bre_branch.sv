@@ -49,8 +49,8 @@ module bre_branch #(
   logic signed [11:0] derot_q;
   logic signed [2:0]  quant_i;
   logic signed [2:0]  quant_q;
-  logic signed [9:0]  corr_i;
-  logic signed [9:0]  corr_q;
+  logic [7:0]         magnitude_i;
+  logic [7:0]         magnitude_q;
   logic [17:0]        metric;
   logic               mem_enable;
   logic               mem_write;
@@ -104,20 +104,20 @@ module bre_branch #(
   );
 
   bre_correlator correlator (
-    .clk      (clk),
-    .cfg_uw_i (uw_i),
-    .cfg_uw_q (uw_q),
-    .quant_i  (quant_i),
-    .quant_q  (quant_q),
-    .corr_i   (corr_i),
-    .corr_q   (corr_q)
+    .clk         (clk),
+    .cfg_uw_i    (uw_i),
+    .cfg_uw_q    (uw_q),
+    .quant_i     (quant_i),
+    .quant_q     (quant_q),
+    .magnitude_i (magnitude_i),
+    .magnitude_q (magnitude_q)
   );
 
   bre_metric metric_unit (
-    .clk    (clk),
-    .corr_i (corr_i),
-    .corr_q (corr_q),
-    .metric (metric)
+    .clk         (clk),
+    .magnitude_i (magnitude_i),
+    .magnitude_q (magnitude_q),
+    .metric      (metric)
   );
 
   bre_slot_peak slot_peak (

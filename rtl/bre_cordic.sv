@@ -73,13 +73,32 @@ module bre_cordic (
     endcase
   end
 
+  // Sum of two operands and a carry as a carry-select adder of three 9-bit
+  // blocks, since a ripple adder behind the shifter fills the cycle. ABC
+  // folds a prefix network back into a ripple, but keeps the selected blocks.
+  function automatic logic [26:0] add(input logic [26:0] a, input logic [26:0] b, input logic carry);
+    logic [9:0] low;
+    logic [9:0] middle_zero;
+    logic [9:0] middle_one;
+    logic [9:0] middle;
+    logic [8:0] high_zero;
+    logic [8:0] high_one;
+    low = 10'(a[8:0]) + 10'(b[8:0]) + 10'(carry);
+    middle_zero = 10'(a[17:9]) + 10'(b[17:9]);
+    middle_one = 10'(a[17:9]) + 10'(b[17:9]) + 10'd1;
+    middle = low[9] ? middle_one : middle_zero;
+    high_zero = a[26:18] + b[26:18];
+    high_one = a[26:18] + b[26:18] + 9'd1;
+    return {middle[9] ? high_one : high_zero, middle[8:0], low[8:0]};
+  endfunction
+
   // ROTATION
   // y >= 0 turns clockwise: x adds y >>> i, y subtracts x >>> i, z adds T[i].
   assign clockwise = !y[26];
   assign x_shifted = x >>> iteration;
   assign y_shifted = y >>> iteration;
-  assign x_next = x + (y_shifted ^ {27{!clockwise}}) + 27'(!clockwise);
-  assign y_next = y + (x_shifted ^ {27{clockwise}}) + 27'(clockwise);
+  assign x_next = add(x, y_shifted ^ {27{!clockwise}}, !clockwise);
+  assign y_next = add(y, x_shifted ^ {27{clockwise}}, clockwise);
   assign z_next = z + (step_angle ^ {16{!clockwise}}) + 16'(!clockwise);
 
   always_ff @(posedge clk) begin

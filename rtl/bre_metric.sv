@@ -1,41 +1,57 @@
-// Correlation metric CI^2 + CQ^2.
+// Correlation metric CI^2 + CQ^2, formed as 2 (VI^2 + VQ^2).
 module bre_metric (
-  input  logic              clk,
-  input  logic signed [9:0] corr_i,
-  input  logic signed [9:0] corr_q,
-  output logic [17:0]       metric
+  input  logic        clk,
+  input  logic [7:0]  magnitude_i,
+  input  logic [7:0]  magnitude_q,
+  output logic [17:0] metric
 );
 
-  logic [8:0]  folded_i;
-  logic [8:0]  folded_q;
-  logic [17:0] metric_next;
+  logic [15:0] rows [6];
+  logic [15:0] level1 [4];
+  logic [15:0] level2 [3];
+  logic [15:0] level3 [2];
 
-  // Row i of the square of value, all products value[i] * value[j] with j >= i
-  function automatic logic [17:0] square_row(input logic [8:0] value, input int i);
-    logic [17:0] row;
-    row = 18'(value >> (i + 1)) << (2 * i + 2);
-    row[2 * i] = 1'b1;
-    return value[i] ? row : '0;
+  // Three rows of the square of a magnitude of at most 128. With the magnitude
+  // split into fields high, middle and low of 2, 3 and 3 bits, the squares of
+  // the fields form one row and the cross products two more.
+  function automatic logic [47:0] square_rows(input logic [7:0] value);
+    logic [1:0]  high;
+    logic [2:0]  middle;
+    logic [2:0]  low;
+    logic [15:0] squares;
+    logic [15:0] outer;
+    logic [15:0] inner;
+    high = value[7:6];
+    middle = value[5:3];
+    low = value[2:0];
+    squares = {4'(high * high), 6'(middle * middle), 6'(low * low)};
+    outer = {2'd0, 4'(high * middle), 6'(middle * low), 4'd0};
+    inner = 16'(5'(high * low)) << 7;
+    return {inner, outer, squares};
   endfunction
 
-  // A negative x is folded to its ones' complement y = -x - 1, which fits 9
-  // bits over the range -256 to 256, and x^2 = y^2 + 2y + 1 is summed without
-  // a negation.
-  assign folded_i = corr_i[8:0] ^ {9{corr_i[9]}};
-  assign folded_q = corr_q[8:0] ^ {9{corr_q[9]}};
+  // Three operands to a sum and a carry vector
+  function automatic logic [31:0] carry_save(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    logic [15:0] sum;
+    logic [15:0] carry;
+    sum = a ^ b ^ c;
+    carry = {(a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0]), 1'b0};
+    return {carry, sum};
+  endfunction
 
   // SUM OF SQUARES
   always_comb begin
-    metric_next = corr_i[9] ? {8'd0, folded_i, 1'b1} : '0;
-    metric_next += corr_q[9] ? {8'd0, folded_q, 1'b1} : '0;
-    for (int i = 0; i < 9; i++) begin
-      metric_next += square_row(folded_i, i);
-      metric_next += square_row(folded_q, i);
-    end
+    {rows[2], rows[1], rows[0]} = square_rows(magnitude_i);
+    {rows[5], rows[4], rows[3]} = square_rows(magnitude_q);
+    {level1[1], level1[0]} = carry_save(rows[0], rows[1], rows[2]);
+    {level1[3], level1[2]} = carry_save(rows[3], rows[4], rows[5]);
+    {level2[1], level2[0]} = carry_save(level1[0], level1[1], level1[2]);
+    level2[2] = level1[3];
+    {level3[1], level3[0]} = carry_save(level2[0], level2[1], level2[2]);
   end
 
   always_ff @(posedge clk) begin
-    metric <= metric_next;
+    metric <= {1'b0, level3[0] + level3[1], 1'b0};
   end
 
 endmodule

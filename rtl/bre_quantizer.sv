@@ -8,25 +8,23 @@ module bre_quantizer (
   output logic signed [2:0]  quant_q
 );
 
-  logic signed [11:0] shifted_i;
-  logic signed [11:0] shifted_q;
-
-  function automatic logic signed [2:0] saturate(input logic signed [11:0] value);
-    if (value > 12'sd3) begin
-      return 3'sd3;
+  // The shifted value fits 3 bits when the bits that land at 2 and above all
+  // equal the sign. They are checked on the unshifted value under a mask, so
+  // the check runs beside the shifter instead of after it.
+  function automatic logic signed [2:0] saturate(input logic signed [11:0] value, input logic [3:0] shift);
+    logic signed [11:0] shifted;
+    logic [11:0]        outside;
+    shifted = value >>> shift;
+    outside = (value ^ {12{value[11]}}) & (12'hffc << shift);
+    if (outside != '0) begin
+      return {value[11], {2{!value[11]}}};
     end
-    if (value < -12'sd4) begin
-      return -3'sd4;
-    end
-    return value[2:0];
+    return shifted[2:0];
   endfunction
 
-  assign shifted_i = derot_i >>> cfg_quant;
-  assign shifted_q = derot_q >>> cfg_quant;
-
   always_ff @(posedge clk) begin
-    quant_i <= saturate(shifted_i);
-    quant_q <= saturate(shifted_q);
+    quant_i <= saturate(derot_i, cfg_quant);
+    quant_q <= saturate(derot_q, cfg_quant);
   end
 
 endmodule

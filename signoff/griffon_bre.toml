@@ -2,10 +2,13 @@ include = "signoff/griffon_bre.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/griffon_bre/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/griffon_bre/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/griffon_bre/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/griffon_bre/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/griffon_bre/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/griffon_bre/$variant/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,49 @@
+#!/bin/bash
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+suite=${1:?usage: tools/checks.sh ci|signoff}
+results=build/flow/results/ihp-sg13g2/griffon_bre/base
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+case $suite in
+  ci)
+    step signoff-function signoff run signoff/griffon_bre.toml --only lock,design,bench,coverage,mutants -j 8
+    step xprop tests/xprop/run.sh build/xprop
+    step flow make ci-flow
+    step signoff-early signoff run signoff/griffon_bre.toml --early $results/3_3_place_gp.odb -j 8
+    ;;
+  signoff)
+    step signoff signoff run signoff/griffon_bre.toml -j 8
+    step xprop tests/xprop/run.sh build/xprop
+    step scan-shift tests/scan/run.sh $results/6_final.v build/scan
+    step clock-slow make clock CLOCK_CORNER=slow
+    step clock-fast make clock CLOCK_CORNER=fast
+    step floorplan make floorplan-check
+    step views make views
+    ;;
+  *)
+    echo "unknown suite $suite"
+    exit 2
+    ;;
+esac
+
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$suite: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
