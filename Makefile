@@ -5,7 +5,7 @@ WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/griffon_bre/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route gds picture ci ci-flow floorplan-check clock views signoff clean-flow
+.PHONY: synth floorplan place cts route gds picture ci ci-flow floorplan-check clock macro views signoff clean-flow
 
 # FLOW STAGES
 synth:
@@ -74,6 +74,17 @@ CLOCK_LIBS_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p3
 clock:
 	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_LIBS="$(CLOCK_LIBS_$(CLOCK_CORNER))" \
 		CONSTRAINTS_DIR=$(CURDIR)/constraints openroad -no_splash -exit tools/clock_tree.tcl
+
+# SRAM INTERFACE
+# Hold and setup at the SRAM inputs, the delay cells in front of them and the read paths,
+# one corner a session.
+MACRO_CORNER ?= slow
+MACRO_ODB ?= $(RESULTS)/6_final.odb
+MACRO_SPEF ?= $(RESULTS)/6_final.spef
+
+macro:
+	MACRO_ODB=$(MACRO_ODB) MACRO_SPEF=$(MACRO_SPEF) MACRO_CORNER=$(MACRO_CORNER) MACRO_LIBS="$(CLOCK_LIBS_$(MACRO_CORNER))" \
+		CONSTRAINTS_DIR=$(CURDIR)/constraints openroad -no_splash -exit tools/macro_pins.tcl
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, since with several corners

@@ -3,7 +3,7 @@
 # columns it is the only signal layer and every net between sections crosses there.
 # These are set only now, since the routability-driven placer reads the same adjustments
 # and would inflate the cells for them.
-set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0

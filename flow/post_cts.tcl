@@ -36,22 +36,43 @@ estimate_parasitics -placement
 repair_timing_helper
 
 # REBUFFER CHAINS
-# The first repair strings rebuffer cells in series on some side paths, up to 42 buf_1 and
-# 4.6 ns on one CORDIC input, and then fails on them. Every rebuffer cell that drives or is
-# driven by another is removed, and a second repair buffers those nets afresh.
+# The repair strings rebuffer cells in series on some side paths, up to 42 buf_1 on one
+# CORDIC input, which legalization then pushed 0.8 ns past the clock. Each run of four or
+# more rebuffer cells, each driving only the next, is removed, and a second repair without
+# the rebuffering move mends those nets. Shorter runs serve fan-out and stay: removing
+# every pair as well left the derotator 2.0 ns short.
+proc single_load {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
+}
+
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match *rebuffer* [$inst getName]]} continue
-  set neighbours {}
-  foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
-    if {[$iterm getInst] ne $inst} { lappend neighbours [[$iterm getInst] getName] }
+  set driver NULL
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  if {[llength [lsearch -all -glob $neighbours *rebuffer*]]} { lappend chained [$inst getName] }
+  if {$driver ne "NULL" && [string match *rebuffer* [$driver getName]] && [single_load $driver] eq $inst} continue
+  set run [list $inst]
+  set next [single_load $inst]
+  while {$next ne "NULL" && [string match *rebuffer* [$next getName]]} {
+    lappend run $next
+    set next [single_load $next]
+  }
+  if {[llength $run] >= 4} {
+    foreach cell $run { lappend chained {*}[get_cells [$cell getName]] }
+  }
 }
-puts "Removing [llength $chained] chained rebuffer cells"
+puts "Removing [llength $chained] rebuffer cells in runs of four or more"
 if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
+  set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap,clone,split
   repair_timing_helper
+  unset ::env(SETUP_MOVE_SEQUENCE)
 }
 detailed_placement

@@ -3,7 +3,7 @@ Project checks on bad inputs
 
 Every check that the project writes was run once on an input that it must
 reject. These runs used scratch copies of the RTL, the configuration or the
-placed database; nothing of them is committed except the two cases in
+placed database; nothing of them is committed except the cases in
 ``tests/cases``.
 
 .. list-table::
@@ -34,6 +34,27 @@ placed database; nothing of them is committed except the two cases in
      - ``FAIL: macro history/macros\[2\].sram/sram at (1872077, 11340) is off
        the manufacturing grid`` and ``FAIL: supply pin fanout10885/VDD is not
        on a POWER net``
+   * - ``tests/scan/run.sh``
+     - the cts-2 netlist with one scan flop's scan input moved to its D net
+       (``tests/cases/scan_break_chain.py``)
+     - ``chain 6 clk broken, starts at acq_req``, ``chain 6 clk length 0
+       FAIL expected 0, 574 mismatches``, then ``SCAN FAIL`` (exit 1); the
+       unbroken netlist gave ``SCAN PASS`` with 15 chains of 555 or 556
+       flops on ``clk`` and 483 on ``ctl_clk``
+   * - ``tools/clock_tree.tcl``
+     - the cts-2 database with four delay cells in front of one register's
+       clock pin (``tests/cases/clock_late_sink.tcl``), and the placed
+       database without a tree
+     - ``clk insertion delay (slow) 4.933 3.000 fail``, ``clk skew (slow)
+       2.554 0.600 fail``, ``CLOCK FAIL``; and ``FAIL clk reaches 8336 sinks
+       without a buffer ... so no tree is built``
+   * - ``tools/macro_pins.tcl``
+     - the b3 database with the delay cells removed in front of one buffer
+       input (``tests/cases/macro_hold_break.tcl``), and with four delay
+       cells on one buffer's clock pin (``tests/cases/macro_late_clock.tcl``)
+     - ``FAIL branches[0].branch/buffer.sram misses hold by 0.173 ns at an
+       input``, ``MACRO FAIL``; and ``... read path misses setup by 2.106
+       ns``, ``MACRO FAIL``
 
 The bench's own checks were seen to fail on planted faults in a behavioural
 stand-in of the top (18 faults, each failing its run), and the sign-off

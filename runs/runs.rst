@@ -79,6 +79,36 @@ named is the one the figure was read with.
      - not routed
      - not read
      - ``cts_2_correlator_fixes.rst``
+   * - route-1
+     - 8636b35
+     - global route of the cts-2 database, four settings
+     - not read
+     - not read
+     - not read
+     - 1,659, then 0 with per-layer adjustments
+     - not routed
+     - not read
+     - ``route_1_global_route_congestion.rst``
+   * - b3
+     - 6e8f278
+     - clock tree, repair, global route
+     - -1.005 (func)
+     - -5.2
+     - +0.115
+     - 73, then 51 (pin edges)
+     - not routed
+     - not read
+     - ``cts_3_macro_clocks_and_repair.rst``
+   * - b4 cts
+     - 6e8f278 with the floorplan and repair hooks of the next commit
+     - clock tree, setup and hold repair
+     - -0.076 (func)
+     - -0.29
+     - +0.088
+     - not routed
+     - not routed
+     - not read
+     - ``cts_3_macro_clocks_and_repair.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size
 and floorplan". The checks that the project writes were each run once on a

@@ -33,6 +33,8 @@ case $suite in
     step scan-shift tests/scan/run.sh $results/6_final.v build/scan
     step clock-slow make clock CLOCK_CORNER=slow
     step clock-fast make clock CLOCK_CORNER=fast
+    step macro-slow make macro MACRO_CORNER=slow
+    step macro-fast make macro MACRO_CORNER=fast
     step floorplan make floorplan-check
     step views make views
     ;;
