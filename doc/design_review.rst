@@ -87,7 +87,8 @@ First review
      - serious as reported, no change
      - Port budgets count from the mean clock arrival at the block's
        registers, and port registers stay within 300 ps of that mean.
-     - sign-off timing (port budgets, clocks); the clock script
+     - sign-off timing (port budgets, clocks) and ``make clock``, which
+       gives the port registers' distance from the mean arrival
    * - DR-9
      - A buffer write from a flop beside the macro misses hold by 0.69 ns at
        the slow corner, and 4,800 pins would need delay cells.
@@ -96,20 +97,22 @@ First review
        history entry drives both halves of ``A_DIN`` from one net set, and
        two nets drive each macro's ``A_BIST_DIN``. About 660 timed nets are
        left. The macro clock pins sit early in the skew window.
-     - hold reports at both corners after the clock tree, with the delay
-       cell count at the macro pins in the run table
+     - ``make macro`` at the slow and the fast corner, which gives the worst
+       hold at the macro inputs and the delay cells in front of them
    * - DR-10
      - The plan used 5.15 ns for the read, the 256x64 at minimum slew and
        load. The 256x48 at 0.19 ns clock slew and 10 fF gives 5.35 ns.
      - minor
      - The plan uses 5.35 ns, and read data is registered at the macro pins.
-     - slow-corner read path after placement and after routing
+     - ``make macro``, read paths at the slow corner after the clock tree
+       and on the routed database
    * - DR-11
      - 67 south pins in a 40 um channel fill 82% of it, with every wire 139 um
        long between macros.
      - minor
      - The central channel is at least 80 um wide.
-     - the floorplan check
+     - ``tools/check_floorplan.tcl`` in CI (channel width, south pins in
+       the channel)
 
 Second review
 -------------

@@ -314,6 +314,13 @@ counting the SRAM clock pins, so that the block matches its synchronous
 neighbours. Port budgets count from the mean clock arrival at the block's
 registers, and the registers on port paths stay within 300 ps of that mean.
 
+The trunk's buffers stand 250 um apart, since a strong buffer drives that
+much wire with little loss and the strip is 3.7 mm long. The SRAM clock pins
+are left off the clock net while the tree is built and are then joined to
+the input net of the nearest leaf buffer of the register tree. Each macro is
+therefore clocked about one buffer ahead of the registers around it, which
+gives the read path that margin and eases hold at the macro inputs.
+
 ``ctl_clk`` (50 MHz) is asynchronous to ``clk`` and has a small tree at the
 west end. Every signal between the two domains crosses through a two-flop
 synchronizer, or as held data qualified by a synchronized handshake, and

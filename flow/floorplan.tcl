@@ -123,18 +123,19 @@ if {$middle - $centre_channel / 2 < $section_left(centre) || $middle + $centre_c
 # BUFFER COLUMNS
 # Each buffer stands as a column at the outer end of its branch section, rotated so that
 # its pins face the branch logic, which lies between the column and the centre. The pin
-# edge is moved to the middle of the nearest 7.2 um global routing tile. A pin edge just
+# edge is moved outward to the middle of a 7.2 um global routing tile. A pin edge just
 # short of a tile boundary puts the 0.26 um pins in the tile beyond it, which has no free
-# track, and every pin then shows as overflow.
+# track, and every pin then shows as overflow. Moved inward, the column left a strip of
+# rows beyond its outer halo whose cells reached their branch across the macro.
 set tile 7.2
 foreach branch {0 1 2} {
   set pin_edge [expr {$section_left(branch$branch) + $halo + $column_width}]
-  set pin_edge [expr {round(($pin_edge - $tile / 2) / $tile) * $tile + $tile / 2}]
+  set pin_edge [expr {floor(($pin_edge - $tile / 2) / $tile) * $tile + $tile / 2}]
   place_macro_at $buffer($branch) [snap [expr {$pin_edge - $column_width}] 0.005] $column_y R90
 }
 foreach branch {3 4 5} {
   set pin_edge [expr {$section_right(branch$branch) - $halo - $column_width}]
-  set pin_edge [expr {round(($pin_edge - $tile / 2) / $tile) * $tile + $tile / 2}]
+  set pin_edge [expr {ceil(($pin_edge - $tile / 2) / $tile) * $tile + $tile / 2}]
   place_macro_at $buffer($branch) [snap $pin_edge 0.005] $column_y R270
 }
 

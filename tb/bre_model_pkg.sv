@@ -474,18 +474,10 @@ package bre_model_pkg;
       r.offset = 0;
       r.metric = 0;
       for (int k = 0; k < branches; k++) begin
-        bit branch_found = 0;
-        int branch_metric = 0;
-        int branch_offset = 0;
-        for (int o = 0; o < cfg.w; o++) begin
-          int n = WINDOW_DELAY + first + o;
-          int m = metric(k, n);
-          if (m > metric(k, n - 1) && m >= metric(k, n + 1) && (!branch_found || m > branch_metric)) begin
-            branch_found = 1;
-            branch_metric = m;
-            branch_offset = o;
-          end
-        end
+        bit branch_found;
+        int branch_metric;
+        int branch_offset;
+        branch_peak(g, k, branch_found, branch_metric, branch_offset);
         if (branch_found && (!r.found || branch_metric > r.metric)) begin
           r.found = 1;
           r.branch = k;
@@ -515,6 +507,24 @@ package bre_model_pkg;
         lock_latency.push_back(-1);
       end
       windows.push_back(r);
+    endfunction
+
+    // candidate of branch k with the largest metric in window g, the earliest winning a tie
+    function void branch_peak(int g, int k, output bit found, output int best_metric, output int best_offset);
+      int first = g * cfg.w;
+      derotate_to(WINDOW_DELAY + first + cfg.w);
+      found = 0;
+      best_metric = 0;
+      best_offset = 0;
+      for (int o = 0; o < cfg.w; o++) begin
+        int n = WINDOW_DELAY + first + o;
+        int m = metric(k, n);
+        if (m > metric(k, n - 1) && m >= metric(k, n + 1) && (!found || m > best_metric)) begin
+          found = 1;
+          best_metric = m;
+          best_offset = o;
+        end
+      end
     endfunction
 
     // frames among this one and the three before whose valid entry lies within two samples and one branch

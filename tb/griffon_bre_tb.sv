@@ -1051,7 +1051,80 @@ module griffon_bre_tb;
     foreach (early_energy[t])
       expect_timing(s, t * c.w + 70, early_energy[t], late_energy[t], timing[t]);
     check_counters("lock and timing", 1);
+
+    // the lower branch of each pair without a candidate, holding its peak of the window before
+    for (int pair = 0; pair < branches / 2; pair++)
+      lock_without_lower_branch(pair);
   endtask
+
+  // A burst at the frequency of branch 2p gives that branch a large peak in window 1. In window 2 one lone sample
+  // is seen by branch 2p + 1 and above only, so branch 2p + 1 must win with a metric far below that old peak.
+  task automatic lock_without_lower_branch(int pair);
+    int lower = 2 * pair;
+    int n = WINDOW_DELAY + 2 * 128 + 10;
+    bit [31:0] spacing = 32'(4294967296.0 / 36.0 / real'(n));  // 10 degrees between branches at sample n
+    bre_config_t c = make_config(128, 4, 1, -(32'(lower) * spacing), spacing, 7, UW_B_I, UW_B_Q);
+    bre_search_model s;
+    string what = $sformatf("pair %0d with branch %0d silent", pair, lower);
+    int start;
+    int sample_i;
+    int sample_q;
+    int d;
+    bit old_found;
+    int old_metric;
+    bit found;
+    int metric;
+    int offset;
+    configure(c);
+    start = next_start(10);
+    add_burst(start, c, c.w + 8, 80.0, branch_frequency(c, lower), 0.2, 0.0, TRIANGLE);
+    if (!lone_sample_above(c, lower, n, sample_i, sample_q)) begin
+      fail($sformatf("bench: no lone sample for %s", what));
+      return;
+    end
+    add_spike(start + 2 + n, sample_i, sample_q);
+    start_search(start, s);
+    stop_after(s, c.s - 1);
+    drain();
+    s.branch_peak(1, lower, old_found, old_metric, offset);
+    s.branch_peak(2, lower, found, metric, offset);
+    d = s.detection_of_window(2);
+    if (!old_found || found || d < 0 || s.windows[2].branch != lower + 1 || s.windows[2].metric >= old_metric)
+      fail($sformatf("bench: %s gives branch %0d a peak of %0d in window 1 and %0d in window 2, the window's winner branch %0d metric %0d",
+                     what, lower, old_found ? old_metric : -1, found ? metric : -1, s.windows[2].branch,
+                     s.windows[2].metric));
+    else if (!s.lock_taken[d])
+      fail($sformatf("%s: no lock record for %s", what, s.window_text(2)));
+    check_counters(what, 1);
+  endtask
+
+  // The first sample that quantizes to zero in branches 0 to 'lower' and not in branch lower + 1, with no
+  // branch above it quantizing to more, so that lower + 1 wins every tie.
+  function automatic bit lone_sample_above(bre_config_t c, int lower, int n, output int sample_i, output int sample_q);
+    for (int index = 0; index < 16 * 16; index++) begin
+      int weight[8];
+      bit fits = 1;
+      sample_i = index / 16;
+      sample_q = index % 16;
+      for (int k = 0; k < branches; k++) begin
+        int di;
+        int dq;
+        int qi;
+        int qq;
+        derotate(sample_i, sample_q, phase_index(c, k, n), di, dq);
+        qi = quantize(di, c.quant);
+        qq = quantize(dq, c.quant);
+        weight[k] = qi * qi + qq * qq;
+      end
+      for (int k = 0; k < branches; k++)
+        if ((k <= lower && weight[k] != 0) || (k == lower + 1 && weight[k] == 0) ||
+            (k > lower + 1 && weight[k] > weight[lower + 1]))
+          fits = 0;
+      if (fits)
+        return 1;
+    end
+    return 0;
+  endfunction
 
   // UW on the on-time samples in branch k, with a sample before and after it that give the early and late
   // energies (FULL for a full-size sample, 0 for none)
@@ -1181,6 +1254,40 @@ module griffon_bre_tb;
       if (!s.fine_taken[d])
         fail($sformatf("fine record %0d of the held search is missing", d));
     check_counters("backpressure", 1);
+
+    // A clk reset just after a lock record found the buffer full. The reset is moved over every cycle in which
+    // the record may arrive, so that one of them meets the drop.
+    full_scale = 1;
+    for (int late = 10; late <= LOCK_LATENCY_LIMIT; late++)
+      reset_after_lock_drop(late);
+    full_scale = 0;
+    ready_plan[cycle + 2] = 100;
+    wait_cycles(10);
+  endtask
+
+  // With rec_ready low the lock record of window 3 finds the presented record and two queued ones. A drop
+  // before the reset is not counted after it.
+  task automatic reset_after_lock_drop(int late);
+    bre_search_model s;
+    bit [31:0] data;
+    int polls = 0;
+    int reset_at;
+    ready_plan[cycle + 2] = 0;
+    start_search(next_start(6), s);
+    reset_at = s.last_cycle(3) + late;
+    wait_cycle(reset_at - 4);
+    rst_plan[reset_at] = 0;
+    acq_plan[reset_at] = 0;
+    rst_plan[reset_at + 6] = 1;
+    wait_cycle(reset_at + 7);
+    do begin
+      reg_read(COMMIT, data);
+      polls++;
+    end while (!data[1] && polls < 100);
+    if (!data[1])
+      fail("CLK_READY never rose after the clk reset");
+    engine.mark_ready();
+    check_counters($sformatf("clk reset %0d cycles after the end of window 3, with the lock buffer full", late), 1);
   endtask
 
   // CLK RESET

@@ -3,7 +3,8 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 suite=${1:?usage: tools/checks.sh ci|signoff}
-results=build/flow/results/ihp-sg13g2/griffon_bre/base
+variant=${FLOW_VARIANT:-base}
+results=build/flow/results/ihp-sg13g2/griffon_bre/$variant
 passed=0
 failed=0
 failures=()
@@ -22,13 +23,13 @@ step() {
 
 case $suite in
   ci)
-    step signoff-function signoff run signoff/griffon_bre.toml --only lock,design,bench,coverage,mutants -j 8
+    step signoff-function signoff run signoff/griffon_bre.toml --only lock,design,bench,coverage,mutants -D variant=$variant -j 8
     step xprop tests/xprop/run.sh build/xprop
     step flow make ci-flow
-    step signoff-early signoff run signoff/griffon_bre.toml --early $results/3_3_place_gp.odb -j 8
+    step signoff-early signoff run signoff/griffon_bre.toml --early $results/3_3_place_gp.odb -D variant=$variant -j 8
     ;;
   signoff)
-    step signoff signoff run signoff/griffon_bre.toml -j 8
+    step signoff signoff run signoff/griffon_bre.toml -D variant=$variant -j 8
     step xprop tests/xprop/run.sh build/xprop
     step scan-shift tests/scan/run.sh $results/6_final.v build/scan
     step clock-slow make clock CLOCK_CORNER=slow
