@@ -148,13 +148,25 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # section. Global placement keeps all other cells out of a fence, so the band and a strip
 # of 20 um along the west and north edges stay open for the pin registers, the port
 # buffers and the history wrappers. The fences are released after global placement,
-# because repair and legalization put buffers of their own inside them.
+# because repair and legalization put buffers of their own inside them. A branch's fence
+# ends at its column's inner halo. Global placement holds cells only to a fence's outline,
+# so a fence over the column let cells settle in the outer halo, and legalization then put
+# up to 470 a branch behind the column, 200 um from their logic.
+set fence_top [expr {$core_top - $open_strip}]
 foreach section $sections {
   set left [expr {$section eq "west" ? $core_left + $open_strip : $section_left($section)}]
+  set right $section_right($section)
   set region [odb::dbRegion_create $block $section]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $column_y] \
-    [ord::microns_to_dbu $section_right($section)] [ord::microns_to_dbu [expr {$core_top - $open_strip}]]
+  if {[regexp {^branch(\d)$} $section -> branch]} {
+    set box [$buffer($branch) getBBox]
+    if {$branch < 3} {
+      set left [snap [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] 0.48]
+    } else {
+      set right [snap [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] 0.48]
+    }
+  }
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $column_y] [ord::microns_to_dbu $right] [ord::microns_to_dbu $fence_top]
   set group [odb::dbGroup_create $region $section]
   foreach inst $members($section) {
     $group addInst $inst

@@ -15,10 +15,16 @@ read_sdc $::env(TIMING_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global routes"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement"
+}
 
 # SUMMARY
-puts "clock tree built: $::clock_tree_built"
+puts "clock tree built: $::clock_tree_built, parasitics from $parasitics"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
