@@ -109,6 +109,26 @@ named is the one the figure was read with.
      - not routed
      - not read
      - ``cts_3_macro_clocks_and_repair.rst``
+   * - b5
+     - RTL 6e8f278, flow dbc2c41
+     - clock tree, global route, detailed route (see record)
+     - -0.419 after the tree, -4.480 at global route (func)
+     - -1.8, -34.2
+     - +0.090, +0.148
+     - 0 (60 extra iterations)
+     - 1,014 markers after 6 iterations, stopped
+     - not read
+     - ``route_2_first_detailed_route.rst``
+   * - b6
+     - RTL 6e8f278, flow 7928097
+     - clock tree, global route
+     - -0.412 after the tree, -0.489 at global route (func)
+     - -3.7, -1.9
+     - +0.109, +0.137
+     - 0
+     - not routed
+     - not read
+     - ``route_2_first_detailed_route.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size
 and floorplan". The checks that the project writes were each run once on a
