@@ -69,9 +69,14 @@ module bre_correlator (
   end
 
   // TURNED SAMPLES
+  // The UW is static during a search and first used 63 samples after the start, so the
+  // swap bits take a register stage of their own ahead of the carry-save trees.
+  always_ff @(posedge clk) begin
+    swap <= cfg_uw_i ^ cfg_uw_q;
+  end
+
   always_comb begin
     for (int j = 0; j < SYMBOLS; j++) begin
-      swap[j] = cfg_uw_i[j] ^ cfg_uw_q[j];
       term_i[j] = (swap[j] ? tap_q[j] : tap_i[j]) ^ offset_pattern(cfg_uw_q[j]);
       term_q[j] = (swap[j] ? tap_i[j] : tap_q[j]) ^ offset_pattern(cfg_uw_i[j]);
     end

@@ -56,6 +56,8 @@ Closed:
   project's scripts; global routing without overflow (run b6)
 - clock insertion delay, skew and SRAM clock pins early in the window, at
   both corners (`make clock`, run b6)
+- the scan shift simulation through all 16 chains (8,947 flops) on run b6's
+  global-route netlist: `SCAN PASS` (`tests/scan/run.sh`)
 
 Open:
 
@@ -76,8 +78,8 @@ Open:
 - a probe of the grid with OpenROAD's own solver on the b3 clock tree
   database (placement parasitics, default activity, 405 mW, the five taps as
   the only sources) read 7.9% drop on VSS, five times the limit; its VDD
-  result (58%) is not taken as a figure, because the probe's VDD source
-  boxes may not have met the VDD straps, which was not checked. The plan expects Metal5 straps under the correlator
+  result (58%) is not explained yet (its source boxes lie on the VDD
+  straps), so both figures stand only as a warning. The plan expects Metal5 straps under the correlator
   clusters; the "before" figures of the hot-spot log still need sign-off's
   `ir` check
 - the size, 1.8 times the plan's estimate (`doc/plan.rst`, "Size and floorplan")
