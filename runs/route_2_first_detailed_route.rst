@@ -74,6 +74,28 @@ overflow, and reads -0.489 ns in func mode, on the CORDIC's ``x`` register
 0.4 on Metal2 and Metal3 kept one overflowed tile after 60 iterations, so the
 flow keeps 0.5 and 0.25.
 
+Run b6 was then routed in detail on 7 threads. It converged where b5 had
+not:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 25479.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 8399.    (iteration 1)
+   [INFO DRT-0199]   Number of violations = 8275.    (iteration 2)
+   [INFO DRT-0199]   Number of violations = 224.     (iteration 3)
+   [INFO DRT-0199]   Number of violations = 3.       (iteration 4)
+   [INFO DRT-0199]   Number of violations = 0.       (iteration 7)
+   [INFO GRT-0012] Found 70 antenna violations.
+   ...
+   [INFO GRT-0012] Found 6 antenna violations.
+   ...
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+Two rounds of antenna repair each routed again to no marker. Detailed
+routing with the repairs took 50 minutes, and the routed signal wire is
+4,975,586 um with 523,120 vias (b5 had 5,980,915 um when it was stopped).
+
 Detailed routing of b5 converges slowly. Metal2 holds most of the markers:
 
 ::

@@ -121,13 +121,13 @@ named is the one the figure was read with.
      - ``route_2_first_detailed_route.rst``
    * - b6
      - RTL 6e8f278, flow 7928097
-     - clock tree, global route
-     - -0.412 after the tree, -0.489 at global route (func)
+     - detailed route, antenna repair, fill, final report, GDS
+     - -0.412 after the tree, -0.489 at global route (func); routed in ``route_2``
      - -3.7, -1.9
      - +0.109, +0.137
      - 0
-     - not routed
-     - not read
+     - 0 router markers, 0 antenna violations
+     - see ``route_2``
      - ``route_2_first_detailed_route.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size

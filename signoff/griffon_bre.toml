@@ -46,3 +46,33 @@ mode = "func"
 workload = "test=workload"
 sources.VDD = [["TopMetal1", 374.220, 480.060], ["TopMetal1", 1127.020, 480.060], ["TopMetal1", 1879.820, 480.060], ["TopMetal1", 2632.620, 480.060], ["TopMetal1", 3385.420, 480.060]]
 sources.VSS = [["TopMetal1", 378.620, 480.060], ["TopMetal1", 1131.420, 480.060], ["TopMetal1", 1884.220, 480.060], ["TopMetal1", 2637.020, 480.060], ["TopMetal1", 3389.820, 480.060]]
+
+# CLOCK DOMAIN CROSSINGS
+# The interface specification, sections "Configuration commit" and "Registers", gives
+# the handshakes named here.
+[[crossing]]
+scheme = "synchroniser"
+from = ["clk_config.commit_ack", "clk_config.ready", "clk_config.snap_ack", "regfile.commit_req", "regfile.ctl_alive", "regfile.snap_req"]
+reason = "single-bit request, acknowledge and status levels, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regfile.committed_quant", "regfile.committed_s", "regfile.committed_threshold", "regfile.committed_uw_i", "regfile.committed_uw_q", "regfile.committed_w_half", "regfile.committed_nco_start", "regfile.committed_nco_spacing"]
+reason = "committed configuration, held from the commit request until its acknowledge; the clk side loads its waiting set on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["clk_config.held_waiting", "clk_config.held_search", "clk_config.held_running", "clk_config.held_mbist_fail", "clk_config.held_mbist_done", "clk_config.held_macro_fail", "clk_config.held_locks", "clk_config.held_lock_drops", "clk_config.held_fines", "clk_config.held_fine_drops", "clk_config.held_fine_busy"]
+reason = "status snapshot, held from the snapshot request until the next one; the register file loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["clk_reset_sync.first_stage", "clk_reset_sync.second_stage"]
+reason = "asynchronous assertion, release through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["ctl_reset_sync.first_stage", "ctl_reset_sync.second_stage"]
+reason = "asynchronous assertion, release through the ctl_clk reset synchronizer"
