@@ -9,41 +9,55 @@ frames. Lock records and fine estimates of timing, frequency and phase leave
 on a 64-bit valid/ready link. The block is one flat level, `griffon_bre`, with
 ten SRAM macros (six 256x48 sample buffers, four 256x64 history memories).
 
-![Layout](runs/griffon_bre_placed.png)
+![Layout](runs/griffon_bre_routed.png)
 
-The picture is the placed database of run b6 (`make picture
-FLOW_VARIANT=b6`): the six buffer columns, the history row on the south edge
-with the central channel for the record pins, the cells of each section
-between them, and the TopMetal1 straps. No routed database exists yet.
+The picture is the routed database of run b6 (its final DEF drawn by
+`tools/layout_picture.py`): the six buffer columns, the history row on the
+south edge with the central channel for the record pins, and the Metal5
+wires (yellow) that cross the columns. `runs/griffon_bre_placed.png` shows
+the same run's placement (`make picture FLOW_VARIANT=b6`).
 
 ## Status
 
 The design is **not signed off**. The RTL, the bench and the flow are
-complete at full size, and the flow runs through global routing without
-overflow. No database has been routed in detail yet, so there is no GDS and
-no full `signoff run`, and `signoff/pending` does not exist yet. The figures
-below come from the RTL of commit 6e8f278 (runs b3 to b6) with the flow of
-the commit each run names in `runs/runs.rst`, and the bench figures from
-commit dbc2c41.
+complete at full size. Run b6 (RTL of commit 6e8f278, flow of commit 7928097)
+is the first routed database: detailed routing ended with no marker and no
+antenna violation, and the flow wrote its GDS. `make signoff` has not been
+run from a clean checkout. Sign-off was run on b6 in groups of checks
+(`signoff run -D variant=b6 --only ...`, each with its own folder):
+placement, structure, grid, antenna, macros, routing, corners, parasitics,
+clocks, sdc, constrained, exceptions, power, size, gatesim (the bench on the
+synthesised and the final netlist), equiv and crossings pass (crossings
+after the `[[crossing]]` entries of commit 915b3c7); `ir`, `slack` and
+`electrical` fail and stand in `signoff/pending`, as does `rtl`: 300 of
+8,021 registers, the correlator's half-sum registers, have next states that
+differ from the RTL, also when the check runs from a checkout of the
+netlist's own commit, although the bench passes on that netlist (gatesim);
+the cause is not found yet. `drc` and `lvs` had not finished when these
+figures were written. The
+bench figures come from commit dbc2c41, and commit b27d7a6 changed the
+correlator after run b6.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slow corner | 7.299 ns (137 MHz) | WNS -0.489 ns, TNS -1.9 ns, 8 endpoints, func mode at global route (CORDIC `x`); -0.076 ns after the tree in b4 | b6, b4 |
+| main clock, slow corner | 7.299 ns (137 MHz) | setup -0.443 ns in func and mbist, 43 endpoints, -8.1 ns in all; hold +0.027 ns at the fast corner | signoff `slack` on b6 |
 | lock record latency | at most 15 cycles | 14 cycles | bench `workload`, commit dbc2c41 |
 | throughput | at least 1.0 sample per cycle | 1.0 | bench `workload`, commit dbc2c41 |
 | branches | 6 to 8 | 6 | first synthesis |
 | cells | about 32,000 (ceiling 64,000) | 64,289 synthesised, 58,848 without buffers and ties at the first synthesis | signoff `size` on b3, first synthesis |
 | outline | 4:1 | core 3,744 x 937.44 um (3.99:1) | placed-3 |
 | starting utilization | 52% | 50% at the floorplan, 56% after placement repair | placed-3 |
-| clock insertion delay | at most 3.0 ns | 2.518 ns slow, 1.419 ns fast (`make clock`, global-route parasitics) | b6 |
-| clock skew | at most 0.6 ns | 0.451 ns slow, 0.472 ns fast, SRAM clock pins included, all ten macros early | b6 |
-| port registers | within 300 ps of the mean arrival | 0.217 ns slow, 0.312 ns fast | b6 |
-| SRAM interface | no hold miss at either corner | input hold +0.137 ns slow, +0.082 ns fast, 451 delay cells; read paths +0.258 ns or more (`make macro`) | b6 |
+| clock insertion delay | at most 3.0 ns | 2.243 ns slow, 1.055 ns fast (`make clock`, extracted) | b6 routed |
+| clock skew | at most 0.6 ns | 0.404 ns slow, 0.196 ns fast, SRAM clock pins included, all ten macros early | b6 routed |
+| port registers | within 300 ps of the mean arrival | 0.101 ns slow, 0.043 ns fast; sign-off's port skew 0.119 ns | b6 routed |
+| SRAM interface | no hold miss at either corner | input hold +0.135 ns slow, +0.053 ns fast, 451 delay cells; read paths +0.382 ns or more (`make macro`) | b6 routed |
+| utilization | | 59.1% of the core after routing, 1.278 mm2 of cells, 80,045 placed cells | signoff `placement` on b6 |
 | setup uncertainty, hold | 0.22 ns, 50 ps | in every mode's SDC | `signoff run --early` in CI |
 | port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port | in every mode's SDC, at the mean clock arrival | `signoff run --early` in CI |
 | coverage | 90% lines and branches | passed | signoff coverage, commit dbc2c41 |
 | mutants | 85% of 30, 70% of 20 | 90% and 80% | signoff mutants, commit dbc2c41 |
-| static IR drop | 1.6% per rail at the virus power | not measured by sign-off (needs the routed database) | |
+| power, power virus | | 142.0 mW (49.9 mW clock) | signoff `power` on b6 |
+| static IR drop | 1.6% per rail at the virus power | 2.04% VSS, 1.95% VDD ([drop map](runs/ir_drop_before.png)) | signoff `ir` on b6 |
 
 Closed:
 
@@ -52,36 +66,35 @@ Closed:
 - RTL of every unit at full size, and the bench with its bit-exact reference
   model: all twelve runs pass on the RTL and on the synthesised netlist
 - coverage and mutant bars on the RTL
-- floorplan, pins, power grid, scan chains, placement and clock tree by the
-  project's scripts; global routing without overflow (run b6)
+- floorplan, pins, power grid, scan chains, placement, clock tree and routing
+  by the project's scripts; run b6 routes without overflow, router marker or
+  antenna violation, and passes sign-off's layout checks named above
 - clock insertion delay, skew and SRAM clock pins early in the window, at
-  both corners (`make clock`, run b6)
+  both corners (`make clock`, run b6 with its extracted parasitics)
 - the scan shift simulation through all 16 chains (8,947 flops) on run b6's
-  global-route netlist: `SCAN PASS` (`tests/scan/run.sh`)
+  final netlist: `SCAN PASS` (`tests/scan/run.sh`)
 
 Open:
 
-- detailed routing: run b5 stopped at 1,014 markers after six iterations,
-  all beside the column of branch 3 where cells had been legalized behind
-  it; the fence fix of commit 7928097 (run b6) removes that cause, and b6
-  has not been routed in detail yet
-- the GDS, the full `signoff run` in every mode and corner (so no
-  `signoff/pending` yet), power and static IR on the power-virus workload
-  with the drop map (`tools/ir_map.py` is written but has not been run on
-  sign-off's output), the hand-off views, and the project's scripts on the
-  final netlist; `make signoff` has not been run end to end
-- setup timing at global route: -0.489 ns on the CORDIC's `x` register (run
-  b6); the half sums still start at the branch's UW register through the
-  swap XOR (-0.42 ns in b5 after the tree)
-- the port registers' distance from the mean arrival at the fast corner,
-  0.312 ns against 300 ps (run b6, global-route parasitics)
-- a probe of the grid with OpenROAD's own solver on the b3 clock tree
-  database (placement parasitics, default activity, 405 mW, the five taps as
-  the only sources) read 7.9% drop on VSS, five times the limit; its VDD
-  result (58%) is not explained yet (its source boxes lie on the VDD
-  straps), so both figures stand only as a warning. The plan expects Metal5 straps under the correlator
-  clusters; the "before" figures of the hot-spot log still need sign-off's
-  `ir` check
+- static IR drop: 2.04% on VSS and 1.95% on VDD against 1.6% at 142 mW
+  (run b6, `runs/ir_1_before.rst`); the hot spots lie between taps over the
+  logic of branches 4 and 1. This is the "before" of the hot-spot log; no
+  grid change has been made
+- setup: -0.443 ns in func and mbist at the slow corner (43 endpoints),
+  from `mbist_q` into branch 4's NCO broadcast and on the CORDIC's `x`
+  register; the half-sum path through the swap XOR is registered in commit
+  b27d7a6, which has not been through the flow
+- electrical: 787 pins over the slew limit and 397 over the capacitance
+  limit at the slow corner (the snapshot nets from `clk_config` to the
+  register file reach 556 fF), two load buffers in the history wrappers
+  with 26 loads, and 0.563 ns of slew at the history macros' `A_BM` pins
+  at the typical corner; the flow's repair does not hold these limits yet
+- DRC and LVS of the GDS (started on b6, not finished when this was
+  written)
+- the `rtl` check: 300 half-sum registers of the correlator differ from the
+  RTL in their next states (run b6), cause not found
+- a whole `make signoff` from a clean checkout, the hand-off views (`make
+  views` was not run) and the `record` file `runs/signoff.csv`
 - the size, 1.8 times the plan's estimate (`doc/plan.rst`, "Size and floorplan")
 - mutants that survive the bench (the bars are met): the BIST enable falling
   one cycle earlier (the macro's rule allows it), the fine compute stage's
