@@ -27,14 +27,14 @@ run from a clean checkout. Sign-off was run on b6 in groups of checks
 (`signoff run -D variant=b6 --only ...`, each with its own folder):
 placement, structure, grid, antenna, macros, routing, corners, parasitics,
 clocks, sdc, constrained, exceptions, power, size, gatesim (the bench on the
-synthesised and the final netlist), equiv and crossings pass (crossings
+synthesised and the final netlist), equiv, lvs and crossings pass (crossings
 after the `[[crossing]]` entries of commit 915b3c7); `ir`, `slack` and
 `electrical` fail and stand in `signoff/pending`, as does `rtl`: 300 of
 8,021 registers, the correlator's half-sum registers, have next states that
 differ from the RTL, also when the check runs from a checkout of the
 netlist's own commit, although the bench passes on that netlist (gatesim);
-the cause is not found yet. `drc` and `lvs` had not finished when these
-figures were written. The
+the cause is not found yet. `drc` had not finished when these figures were
+written. The
 bench figures come from commit dbc2c41, and commit b27d7a6 changed the
 correlator after run b6.
 
@@ -89,8 +89,7 @@ Open:
   register file reach 556 fF), two load buffers in the history wrappers
   with 26 loads, and 0.563 ns of slew at the history macros' `A_BM` pins
   at the typical corner; the flow's repair does not hold these limits yet
-- DRC and LVS of the GDS (started on b6, not finished when this was
-  written)
+- DRC of the GDS (started on b6, not finished when this was written)
 - the `rtl` check: 300 half-sum registers of the correlator differ from the
   RTL in their next states (run b6), cause not found
 - a whole `make signoff` from a clean checkout, the hand-off views (`make
