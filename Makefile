@@ -87,16 +87,22 @@ macro:
 		CONSTRAINTS_DIR=$(CURDIR)/constraints openroad -no_splash -exit tools/macro_pins.tcl
 
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own, since with several corners
-# loaded the fast view takes the slow corner's clock-to-output.
+# The timing views are written one corner a session from the routed constraints, less their
+# driving cells. The mode files are handed off as the SDC.
 VIEWS := build/views
+VIEWS_LIBS_typ := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+VIEW := VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef VIEWS_SDC=$(VIEWS)/griffon_bre_views.sdc \
+	VIEWS_DIR=$(VIEWS) openroad -no_splash -exit tools/views.tcl
+
 views:
-	for corner in slow typ fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
 	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell ' $(RESULTS)/6_final.sdc > $(VIEWS)/griffon_bre_views.sdc
+	VIEWS_CORNER=fast VIEWS_LIBS="$(CLOCK_LIBS_fast)" $(VIEW)
+	VIEWS_CORNER=typ VIEWS_LIBS="$(VIEWS_LIBS_typ)" $(VIEW)
+	VIEWS_CORNER=slow VIEWS_LIBS="$(CLOCK_LIBS_slow)" VIEWS_ABSTRACT=1 $(VIEW)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/griffon_bre.gds
-	cp $(RESULTS)/griffon_bre.lef $(VIEWS)/griffon_bre.lef
-	for corner in slow typ fast; do cp $(RESULTS)/griffon_bre_$$corner.lib $(VIEWS)/griffon_bre_$$corner.lib || exit 1; done
-	cp $(RESULTS)/6_final.v $(VIEWS)/griffon_bre.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/griffon_bre.spef
 	cp constraints/griffon_bre_func.sdc constraints/griffon_bre_shift.sdc constraints/griffon_bre_mbist.sdc \
 		constraints/griffon_bre_interface.sdc $(VIEWS)/

@@ -372,6 +372,13 @@ over the macros take the only signal layer there, so they are added only
 where the drop map asks for them, and every such change is logged with the
 drop and the worst slack before and after.
 
+The buffer columns cut the core's Metal5 straps, so in the first routed
+layout the sections between two columns were fed only through the bands
+above and below the columns, and the drop there reached 2.04%. Each column
+therefore carries a Metal5 stripe on every second supply pin, and each
+stripe continues over the halo to the nearest TopMetal1 strap of its net on
+both sides. Over a column these stripes take an eighth of Metal5.
+
 The power virus is full-scale random input every cycle with THRESHOLD at 0
 and W = 128, with ``rec_ready`` high. Every slot then gives a lock record and
 a fine estimate, every buffer is written every second cycle and read by the

@@ -61,7 +61,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/taps.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
 # SCAN
 # Flops become scan flops before the power grid is built, and the chains are stitched
@@ -81,6 +81,12 @@ export GPL_TIMING_DRIVEN = 0
 
 # With the fences, the default step of 1.05 let the few unfenced cells diverge (GPL-0307)
 export MAX_PLACE_STEP_COEF = 1.02
+
+# Repair aims at half the slew and capacitance limits. In run b6 the long nets between
+# sections, estimated just under the 300 fF limit at placement, were extracted at 1.3 to 1.5
+# times that after routing, and sign-off's extraction read up to 556 fF.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 50
 
 # The detailed placement optimizer finds cells off the site grid on the rows cut around the
 # macros (DPL-0314) and fails the placement check, so legalization alone places the cells.

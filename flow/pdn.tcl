@@ -45,7 +45,7 @@ add_pdn_connect -grid history -layers {Metal5 TopMetal1}
 
 # BUFFER COLUMNS
 # Rotated, their Metal4 supply pins run east-west, so no Metal5 stripe can cross them.
-# Instead each Metal5 stripe lies along one pin, every fourth pin of each net, and joins
+# Instead each Metal5 stripe lies along one pin, every second pin of each net, and joins
 # it by a via row over the full width of the column. The pins are found in the layout of
 # each column. A stripe of 1.4 um stays inside the 2.81 um pins, whose pitch shifts by
 # 0.67 um at the middle of the macro.
@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
   set name buffer_[regsub -all {\W+} [$inst getName] _]
   set exact_name "^[regsub -all {\W} [$inst getName] {\\&}]\$"
   define_pdn_grid -name $name -macro -instances [list $exact_name] -grid_over_boundary -voltage_domains CORE
-  add_pdn_stripe -grid $name -layer Metal5 -width 1.4 -spacing [expr {$ground_offset - $power_offset - 1.4}] -pitch [expr {4 * $pin_pitch}] -offset $power_offset -starts_with POWER
+  add_pdn_stripe -grid $name -layer Metal5 -width 1.4 -spacing [expr {$ground_offset - $power_offset - 1.4}] -pitch [expr {2 * $pin_pitch}] -offset $power_offset -starts_with POWER
   add_pdn_connect -grid $name -layers {Metal4 Metal5}
   add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
 }

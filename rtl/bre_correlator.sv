@@ -13,8 +13,8 @@ module bre_correlator (
   localparam int SPAN = 2 * SYMBOLS - 2;   // samples behind the head
   localparam int HALF = SYMBOLS / 2;
 
-  logic [2:0]         line_i [1:SPAN];
-  logic [2:0]         line_q [1:SPAN];
+  logic [SPAN:1][2:0]  line_i;
+  logic [SPAN:1][2:0]  line_q;
   logic [2:0]         tap_i [SYMBOLS];
   logic [2:0]         tap_q [SYMBOLS];
   logic [SYMBOLS-1:0] swap;              // term takes the other component

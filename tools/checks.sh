@@ -4,6 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 suite=${1:?usage: tools/checks.sh ci|signoff}
 variant=${FLOW_VARIANT:-base}
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 results=build/flow/results/ihp-sg13g2/griffon_bre/$variant
 passed=0
 failed=0
@@ -29,7 +33,7 @@ case $suite in
     step signoff-early signoff run signoff/griffon_bre.toml --early $results/3_3_place_gp.odb -D variant=$variant -j 8
     ;;
   signoff)
-    step signoff signoff run signoff/griffon_bre.toml -D variant=$variant -j 8
+    step signoff signoff run signoff/griffon_bre.toml -D variant=$variant -j 8 "${record[@]}"
     step xprop tests/xprop/run.sh build/xprop
     step scan-shift tests/scan/run.sh $results/6_final.v build/scan
     step clock-slow make clock CLOCK_CORNER=slow
