@@ -5,7 +5,7 @@ WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/griffon_bre/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route gds picture ci ci-flow floorplan-check clock macro views signoff clean-flow
+.PHONY: synth floorplan place cts route gds picture ci ci-flow floorplan-check clock macro eco views signoff clean-flow
 
 # FLOW STAGES
 synth:
@@ -85,6 +85,21 @@ MACRO_SPEF ?= $(RESULTS)/6_final.spef
 macro:
 	MACRO_ODB=$(MACRO_ODB) MACRO_SPEF=$(MACRO_SPEF) MACRO_CORNER=$(MACRO_CORNER) MACRO_LIBS="$(CLOCK_LIBS_$(MACRO_CORNER))" \
 		CONSTRAINTS_DIR=$(CURDIR)/constraints openroad -no_splash -exit tools/macro_pins.tcl
+
+# ECO
+# Repairs the routed database of FLOW_VARIANT into the variant $(FLOW_VARIANT)_eco and
+# finishes that one. Sign-off's parasitics of the source variant can be given per corner in
+# place of the flow's SPEF.
+ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
+ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
+ECO := $(ORFS) FLOW_VARIANT=$(FLOW_VARIANT)_eco
+
+eco:
+	$(ECO) ECO_STEP=route ECO_SOURCE=$(RESULTS) ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) \
+		ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ECO) ECO_STEP=antennas RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_antennas run
+	$(ECO) do-6_report do-gds
+	cp $(RESULTS)_eco/6_1_fill.sdc $(RESULTS)_eco/6_final.sdc
 
 # HAND-OFF VIEWS
 # The timing views are written one corner a session from the routed constraints, less their

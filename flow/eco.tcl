@@ -1,0 +1,189 @@
+# ANTENNAS
+# The long nets that were buffered again can break the antenna rule once more, so diodes and
+# a further route follow until the check is clean. This step runs in a session of its own on
+# the rerouted database. In the routing session, repair_antennas routes the diode nets again
+# globally against the reduced capacity and stops on GRT-0232.
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {$::env(ECO_STEP) eq "antennas"} {
+  read_db $::env(RESULTS_DIR)/5_4_eco_route.odb
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_arguments
+    incr antenna_rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+  # FILL AND SUPPLIES
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
+# ROUTED DATABASE
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(ECO_SOURCE)/6_final.odb
+read_sdc $::env(ECO_SOURCE)/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+# Each corner takes the SPEF named for it, so that sign-off's own extraction can be given in
+# place of the flow's, which reads 0.4 ns less slew on the worst crossing net.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+}
+
+# The counts crash the timer unless the reports before them have brought it up to date
+proc report_violations {} {
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout
+  puts "Endpoints failing setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+  puts "Pins over the slew limit [sta::max_slew_violation_count], over the capacitance limit [sta::max_capacitance_violation_count], over the fanout limit [sta::max_fanout_violation_count]"
+}
+
+report_violations
+
+# NETLIST BEFORE REPAIR
+set block [ord::get_db_block]
+remove_fillers
+set masters {}
+set locations {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { $iterm getName }]
+}
+
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# REPAIR
+# The resizer estimates each net that it changes from placement, while the others keep their
+# extracted parasitics. Placement estimates gave two thirds of the extracted wire capacitance
+# on the long nets of this block, so the wire is set 1.5 times heavier than the platform's.
+est::set_parasitics_src placement
+set_wire_rc -signal -resistance 3.1e-3 -capacitance 2.6e-4
+
+# Flops and latches keep their size, so that no leaf net of the clock tree is routed again
+set_dont_use {sg13g2_*df* sg13g2_dlh* sg13g2_dll*}
+
+global_route -start_incremental
+
+# The margins cover the nets that repair creates, which are timed from estimates until the
+# next extraction. On run b6 the heavier wire flattered hold, and the SRAM address pins of
+# branch 4 extracted 85 ps below what the repair saw, so hold takes a margin of 120 ps.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.12 -verbose
+
+# FANOUT
+# repair_design leaves the bit-mask nets of the history SRAMs at a fanout of 26, so each net
+# over the limit is split into groups of neighboring loads, each behind a buffer of its own.
+# Nets of tie cells stay as they are, because the timer sees no fanout on a constant.
+set fanout_limit 8
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  set tied 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [$master getName]]} {
+      set tied 1
+    }
+    if {[$iterm isInputSignal] && [$master getName] ne "sg13g2_antennanp"} {
+      lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
+    }
+  }
+  if {$tied || [llength $loads] <= $fanout_limit} continue
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set pins {}
+    foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+      lappend pins [sta::find_pin [[lindex $load 1] getName]]
+    }
+    # Without names of its own, insert_buffer crashes on this hierarchy
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name eco_fanout -net_name eco_fanout
+  }
+  puts "Split the [llength $loads] loads of [$net getName] over $groups buffers"
+}
+
+report_violations
+
+# LEGALIZATION
+# Every cell that repair left as it was is locked, so that only new and resized cells move
+# and the routing of the rest stays valid.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "[dict size $changed] new or resized cells"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# STALE WIRES
+# A net is routed again when its pins changed or one of its cells was resized or moved.
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set rerouted $name $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    if {[dict exists $changed $inst_name] || [dict get $locations $inst_name] ne [$inst getLocation]} {
+      dict set rerouted $name $net
+      break
+    }
+  }
+}
+puts "[dict size $rerouted] nets to route again"
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# GLOBAL ROUTES
+# The routed wires of the untouched nets count as blockages here, so the global router sees
+# half of the flow's capacity and spends its congestion iterations in vain. The detailed
+# router resolves what overflow remains.
+global_route -end_incremental -allow_congestion -congestion_iterations 2 -verbose
+
+# DETAILED ROUTING
+detailed_route {*}$route_arguments
+
+write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
