@@ -89,7 +89,9 @@ global_route -start_incremental
 # next extraction. On run b6 the heavier wire flattered hold, and the SRAM address pins of
 # branch 4 extracted 85 ps below what the repair saw, so hold takes a margin of 120 ps.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# Removing a buffer here leaves a pin without a global route segment (GRT-0703 on the
+# b6 successor), so setup repair only sizes, swaps and adds cells.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.12 -verbose
 
 # FANOUT
