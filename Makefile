@@ -5,7 +5,7 @@ WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/griffon_bre/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route gds picture ci ci-flow floorplan-check clock macro eco views signoff clean-flow
+.PHONY: synth floorplan place cts route gds picture ci ci-flow floorplan-check clock macro eco views signoff signoff-eco clean-flow
 
 # FLOW STAGES
 synth:
@@ -100,6 +100,7 @@ eco:
 	$(ECO) ECO_STEP=antennas RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_antennas run
 	$(ECO) do-6_report do-gds
 	cp $(RESULTS)_eco/6_1_fill.sdc $(RESULTS)_eco/6_final.sdc
+	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)_eco/3_3_place_gp.odb
 
 # HAND-OFF VIEWS
 # The timing views are written one corner a session from the routed constraints, less their
@@ -127,6 +128,13 @@ views:
 # the project's own scripts. It takes hours and runs outside CI.
 signoff: gds
 	tools/checks.sh signoff
+
+# The ECO on the signed-off variant, repaired against sign-off's own parasitics of it, and
+# the whole sign-off again on the result.
+SIGNOFF_PARASITICS := build/signoff/griffon_bre/parasitics
+signoff-eco:
+	$(MAKE) eco ECO_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+	FLOW_VARIANT=$(FLOW_VARIANT)_eco tools/checks.sh signoff
 
 clean-flow:
 	rm -rf $(WORK_HOME)/*/ihp-sg13g2/griffon_bre/$(FLOW_VARIANT)
