@@ -17,6 +17,7 @@ if {$::env(ECO_STEP) eq "antennas"} {
   # FILL AND SUPPLIES
   filler_placement $::env(FILL_CELLS)
   global_connect
+  source [file join [file dirname [info script]] bridge_conflicts.tcl]
   check_placement -verbose
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit

@@ -73,6 +73,7 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "Column bridges: $bridged stripe ends joined to the strap beside their column, $blocked blocked by the other net"
+source [file join [file dirname [info script]] bridge_conflicts.tcl]
 
 # SUPPLY TAPS
 # The chip's trunks reach each rail at 10, 30, 50, 70 and 90% of the length, at half the
