@@ -100,7 +100,7 @@ eco:
 	$(ECO) ECO_STEP=antennas RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_antennas run
 	$(ECO) do-6_report do-gds
 	cp $(RESULTS)_eco/6_1_fill.sdc $(RESULTS)_eco/6_final.sdc
-	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)_eco/3_3_place_gp.odb
+	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/1_2_yosys.v $(RESULTS)_eco/
 
 # HAND-OFF VIEWS
 # The timing views are written one corner a session from the routed constraints, less their
