@@ -78,5 +78,45 @@ not routed around in this trial.
 Along the same row the step at column 3 fell from 17.6 to 12.1 mV, and the
 sections between columns stayed flat at about 17 mV. The remaining step is
 the resistance of the column stripes themselves (about 13 stripes of 1.4 um
-per net over 143 um), which the denser stripes halve. The full run with
-both changes is recorded in the run table.
+per net over 143 um), which the denser stripes halve.
+
+Full run
+--------
+
+Run base (commit 2accfa7, ``signoff_1_clean_checkout.rst``) carries both
+changes from the floorplan on: 399 stripe ends joined, 96 left out beside a
+strap of the other net. Sign-off's ``ir`` passed there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - power (mW)
+     - VSS drop
+     - VDD drop
+     - worst setup slack (ns)
+   * - b6, before
+     - 142.0
+     - 2.04%, 24.4 mV
+     - 1.95%, 23.4 mV
+     - -0.443
+   * - base, after
+     - 143.9
+     - 1.40%, 16.8 mV
+     - 1.56%, 18.7 mV
+     - -0.116
+   * - base_eco, after the ECO
+     - 144.0
+     - 1.40%, 16.8 mV
+     - 1.56%, 18.8 mV
+     - +0.041
+
+The worst points are still in the section of branch 4 between columns 3
+and 4 (VDD 18.7 mV at x = 3,085 um), now 0.5 mV under the limit. The setup
+figure moved for other reasons (the repair margins of the same commit),
+and the stripes over the columns left global routing without overflow.
+Where a bridge ends beside a core strap of its own net, sign-off's drc
+found Metal5 spacing and TopVia1 markers; ``flow/bridge_conflicts.tcl``
+mends them (``eco_1_routed_repair.rst``), and drc passed on run base_eco.
+The drop map after the fix is ``ir_drop_after.png``, drawn from run
+base_eco's voltage files.

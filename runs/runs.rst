@@ -129,6 +129,36 @@ named is the one the figure was read with.
      - 0 router markers, 0 antenna violations
      - see ``route_2``
      - ``route_2_first_detailed_route.rst``
+   * - b6g
+     - run b6's routed database with the column bridges of commit 2accfa7 added
+     - sign-off ``power`` and ``ir`` only
+     - -0.443 (b6's wiring)
+     - -8.1
+     - +0.027
+     - 0
+     - not read
+     - as b6
+     - ``ir_2_column_bridges.rst``
+   * - base
+     - 2accfa7, ``make signoff`` in a clean checkout
+     - whole flow to GDS, whole sign-off, own scripts
+     - -0.116 (func, sign-off)
+     - -0.199
+     - +0.013
+     - 0
+     - 0 router markers; sign-off drc 105 markers (M5.b, TV1.a, TV1.b at the column bridges)
+     - 1,303,403 um2, 59.9%
+     - ``signoff_1_clean_checkout.rst``
+   * - base_eco
+     - ``make eco`` of ef68913 on run base, then ``flow/bridge_conflicts.tcl`` of 2d608a6
+     - ECO repair and reroute, antenna repair, report, GDS, whole sign-off, own scripts
+     - +0.041 (func, sign-off)
+     - 0
+     - +0.044
+     - not run (incremental)
+     - 0 router markers, 0 antenna violations; sign-off drc clean
+     - 1,307,106 um2, 60.0%
+     - ``eco_1_routed_repair.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size
 and floorplan". The checks that the project writes were each run once on a

@@ -11,89 +11,106 @@ ten SRAM macros (six 256x48 sample buffers, four 256x64 history memories).
 
 ![Layout](runs/griffon_bre_routed.png)
 
-The picture is the routed database of run b6 (its final DEF drawn by
+The picture is the routed database of run base_eco (its final DEF drawn by
 `tools/layout_picture.py`): the six buffer columns, the history row on the
 south edge with the central channel for the record pins, and the Metal5
 wires (yellow) that cross the columns. `runs/griffon_bre_placed.png` shows
-the same run's placement (`make picture FLOW_VARIANT=b6`).
+the placement of run b6 (`make picture`).
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench and the flow are
-complete at full size. Run b6 (RTL of commit 6e8f278, flow of commit 7928097)
-is the first routed database: detailed routing ended with no marker and no
-antenna violation, and the flow wrote its GDS. `make signoff` has not been
-run from a clean checkout. Sign-off was run on b6 in groups of checks
-(`signoff run -D variant=b6 --only ...`, each with its own folder):
-placement, structure, grid, antenna, macros, routing, corners, parasitics,
-clocks, sdc, constrained, exceptions, power, size, gatesim (the bench on the
-synthesised and the final netlist), equiv, lvs and crossings pass (crossings
-after the `[[crossing]]` entries of commit 915b3c7); `ir`, `slack` and
-`electrical` fail and stand in `signoff/pending`, as does `rtl`: 300 of
-8,021 registers, the correlator's half-sum registers, have next states that
-differ from the RTL, also when the check runs from a checkout of the
-netlist's own commit, although the bench passes on that netlist (gatesim);
-the cause is not found yet. `drc` had not finished when these figures were
-written. The
-bench figures come from commit dbc2c41, and commit b27d7a6 changed the
-correlator after run b6.
+The design is **not signed off**: sign-off's last verdict is SIGNOFF
+OPEN, with the slew and capacitance limits still missed on a few nets.
+
+Run base is `SIGNOFF_RECORD=1 make signoff` in a clean checkout of commit
+2accfa7: the flow from synthesis to GDS, the whole `signoff run` (every
+check, mode and corner) and the project's scripts
+(`runs/signoff_1_clean_checkout.rst`). Run base_eco is `make eco` on run
+base's routed database with sign-off's parasitics of run base (flow of
+commit ef68913), then the bridge conflicts of commit 2d608a6 mended on it,
+and the project's scripts again (`FLOW_VARIANT=base_eco tools/checks.sh
+signoff`, commit 04f3541; `runs/eco_1_routed_repair.rst`). In that first
+sign-off of base_eco, size, equiv and gatesim could not run, because the ECO
+variant lacked the synthesised netlist; with it copied (commit 4cea90a, which
+makes `make eco` copy it), the whole `signoff run ... -D variant=base_eco
+--record` ran again, and its figures are in `runs/signoff.csv`. The bench
+figures come from the same runs.
+
+On run base_eco every check of `signoff run` passes except `electrical`,
+which stands in `signoff/pending` (verdict OPEN): lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
+parasitics, slack, clocks, sdc, constrained, exceptions and goals pass, and
+the project's scripts (four-state check, scan shift through 16 chains,
+clock and SRAM scripts at both corners, floorplan check, hand-off views)
+pass. Run base failed `drc` at the column bridges (105 markers, mended since),
+missed setup by 0.116 ns, and carried two stale rows in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slow corner | 7.299 ns (137 MHz) | setup -0.443 ns in func and mbist, 43 endpoints, -8.1 ns in all; hold +0.027 ns at the fast corner | signoff `slack` on b6 |
-| lock record latency | at most 15 cycles | 14 cycles | bench `workload`, commit dbc2c41 |
-| throughput | at least 1.0 sample per cycle | 1.0 | bench `workload`, commit dbc2c41 |
+| main clock, slow corner | 7.299 ns (137 MHz) | setup +0.041 ns in func and mbist; hold +0.044 ns (fast corner) | signoff `slack`, base_eco |
+| lock record latency | at most 15 cycles | 14 cycles | bench `workload` in signoff, base_eco |
+| throughput | at least 1.0 sample per cycle | 1.0 | bench `workload` in signoff, base_eco |
 | branches | 6 to 8 | 6 | first synthesis |
-| cells | about 32,000 (ceiling 64,000) | 64,289 synthesised, 58,848 without buffers and ties at the first synthesis | signoff `size` on b3, first synthesis |
+| cells | about 32,000 (ceiling 64,000) | 64,226 synthesised (60,598 logic cells), 81,211 placed in run base | signoff `size` and `placement`, base |
 | outline | 4:1 | core 3,744 x 937.44 um (3.99:1) | placed-3 |
-| starting utilization | 52% | 50% at the floorplan, 56% after placement repair | placed-3 |
-| clock insertion delay | at most 3.0 ns | 2.243 ns slow, 1.055 ns fast (`make clock`, extracted) | b6 routed |
-| clock skew | at most 0.6 ns | 0.404 ns slow, 0.196 ns fast, SRAM clock pins included, all ten macros early | b6 routed |
-| port registers | within 300 ps of the mean arrival | 0.101 ns slow, 0.043 ns fast; sign-off's port skew 0.119 ns | b6 routed |
-| SRAM interface | no hold miss at either corner | input hold +0.135 ns slow, +0.053 ns fast, 451 delay cells; read paths +0.382 ns or more (`make macro`) | b6 routed |
-| utilization | | 59.1% of the core after routing, 1.278 mm2 of cells, 80,045 placed cells | signoff `placement` on b6 |
-| setup uncertainty, hold | 0.22 ns, 50 ps | in every mode's SDC | `signoff run --early` in CI |
-| port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port | in every mode's SDC, at the mean clock arrival | `signoff run --early` in CI |
-| coverage | 90% lines and branches | passed | signoff coverage, commit dbc2c41 |
-| mutants | 85% of 30, 70% of 20 | 90% and 80% | signoff mutants, commit dbc2c41 |
-| power, power virus | | 142.0 mW (49.9 mW clock) | signoff `power` on b6 |
-| static IR drop | 1.6% per rail at the virus power | 2.04% VSS, 1.95% VDD ([drop map](runs/ir_drop_before.png)) | signoff `ir` on b6 |
+| starting utilization | 52% | 51% at the floorplan, 57% after placement repair | base |
+| clock insertion delay | at most 3.0 ns | 2.355 ns slow, 1.151 ns fast (`make clock`, extracted) | base_eco |
+| clock skew | at most 0.6 ns | 0.575 ns slow, 0.279 ns fast, SRAM clock pins included and all ten early | base_eco |
+| port registers | within 300 ps of the mean arrival | 0.146 ns slow, 0.051 ns fast | base_eco |
+| SRAM interface | no hold miss at either corner | input hold +0.215 ns slow, +0.070 ns fast, 606 delay cells; read paths +0.106 ns or more (`make macro`) | base_eco |
+| utilization | | 60.0% of the core after routing, 1.307 mm2 of cells, 81,450 placed cells | signoff `placement`, base_eco |
+| setup uncertainty, hold | 0.22 ns, 50 ps | in every mode's SDC | signoff `sdc` |
+| port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port | in every mode's SDC, at the mean clock arrival | signoff `sdc` |
+| coverage | 90% lines and branches | 99.6% lines, 99.2% branches | signoff `coverage`, base_eco |
+| mutants | 85% of 30, 70% of 20 | 90% and 80% | signoff `mutants`, base_eco |
+| power, power virus | | 144.0 mW (50.3 mW clock) | signoff `power`, base_eco |
+| static IR drop | 1.6% per rail at the virus power | 1.56% VDD, 1.40% VSS ([drop map](runs/ir_drop_after.png); 1.95% and 2.04% before, [map](runs/ir_drop_before.png)) | signoff `ir`, base_eco |
+| slew, capacitance, fanout | Liberty's limits | 6 slew and 2 capacitance pins over at the slow corner, fanout met | signoff `electrical`, base_eco |
+| DRC, LVS | clean | clean | signoff `drc`, `lvs`, base_eco |
 
 Closed:
 
 - specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
   (`doc/design_review.rst`, DR-1 to DR-17)
 - RTL of every unit at full size, and the bench with its bit-exact reference
-  model: all twelve runs pass on the RTL and on the synthesised netlist
+  model: all runs pass on the RTL and on the synthesised and final netlists
+  (gatesim)
 - coverage and mutant bars on the RTL
-- floorplan, pins, power grid, scan chains, placement, clock tree and routing
-  by the project's scripts; run b6 routes without overflow, router marker or
-  antenna violation, and passes sign-off's layout checks named above
-- clock insertion delay, skew and SRAM clock pins early in the window, at
-  both corners (`make clock`, run b6 with its extracted parasitics)
-- the scan shift simulation through all 16 chains (8,947 flops) on run b6's
-  final netlist: `SCAN PASS` (`tests/scan/run.sh`)
+- the final netlist against the RTL (`rtl`) and against the synthesised one
+  (`equiv`), clock-domain crossings, structure
+- floorplan, pins, power grid, scan chains, placement, clock tree, routing
+  and the ECO stage by the project's scripts, and a whole `make signoff`
+  from a clean checkout
+- setup and hold in every mode at every corner (run base_eco)
+- static IR drop on both rails with the five taps per rail as the only
+  sources, after the column bridges (`runs/ir_2_column_bridges.rst`)
+- LVS, routing, antenna, grid, macros, power, clocks, constraints
+- clock insertion delay, skew and SRAM clock pins (`make clock`), SRAM
+  input hold and read paths (`make macro`), the scan shift through all 16
+  chains (`tests/scan/run.sh`), the four-state reset check
+- the hand-off views (`make views`: GDS, LEF, Liberty at the slow, typical
+  and fast corners, netlist, SPEF and the mode SDCs)
 
 Open:
 
-- static IR drop: 2.04% on VSS and 1.95% on VDD against 1.6% at 142 mW
-  (run b6, `runs/ir_1_before.rst`); the hot spots lie between taps over the
-  logic of branches 4 and 1. This is the "before" of the hot-spot log; no
-  grid change has been made
-- setup: -0.443 ns in func and mbist at the slow corner (43 endpoints),
-  from `mbist_q` into branch 4's NCO broadcast and on the CORDIC's `x`
-  register; the half-sum path through the swap XOR is registered in commit
-  b27d7a6, which has not been through the flow
-- electrical: 787 pins over the slew limit and 397 over the capacitance
-  limit at the slow corner (the snapshot nets from `clk_config` to the
-  register file reach 556 fF), two load buffers in the history wrappers
-  with 26 loads, and 0.563 ns of slew at the history macros' `A_BM` pins
-  at the typical corner; the flow's repair does not hold these limits yet
-- DRC of the GDS (started on b6, not finished when this was written)
-- the `rtl` check: 300 half-sum registers of the correlator differ from the
-  RTL in their next states (run b6), cause not found
-- a whole `make signoff` from a clean checkout, the hand-off views (`make
-  views` was not run) and the `record` file `runs/signoff.csv`
+- slew and capacitance: 6 pins over the slew limit (worst 2.867 ns against
+  2.507 ns at an input of the fine estimator's bank mux) and 2 over the
+  capacitance limit (worst 442.7 fF against 300 fF at a capture register of
+  branch 1's buffer) at the slow corner, in `signoff/pending`. The ECO stage
+  estimates the nets that it touches from placement and leaves these as
+  they are (`runs/eco_1_routed_repair.rst`); a buffer inserted at each such
+  driver by name is not written yet
+- `make signoff-eco` has not run as one command: run base_eco ran its steps
+  by hand (`make eco` at commit ef68913, the bridge conflicts mended
+  afterwards with the script that `flow/eco.tcl` now sources, then the
+  sign-off), and the first sign-off of base_eco failed size, equiv and
+  gatesim because the ECO variant lacked the synthesised netlist, which
+  `make eco` now copies
+- the ECO has no sign-off configuration of its own with a `[frozen]` table
+- margins that are thin: IR drop on VDD is 18.8 mV against 19.2 mV, clock
+  skew at the slow corner 0.575 ns against 0.6 ns (0.597 ns in run base)
+- the views carry the flow's single nominal SPEF for every corner
 - the size, 1.8 times the plan's estimate (`doc/plan.rst`, "Size and floorplan")
 - mutants that survive the bench (the bars are met): the BIST enable falling
   one cycle earlier (the macro's rule allows it), the fine compute stage's
@@ -124,7 +141,14 @@ SRAM interface script at both corners (`make macro`), the floorplan check
 and the hand-off views (`make views`: GDS, LEF, Liberty at the slow, typical
 and fast corners, netlist, SPEF and the mode SDCs in `build/views`). Every
 step runs even when an earlier one fails, and it prints `signoff: N passed,
-N failed` last. `FLOW_VARIANT` selects another build folder.
+N failed` last. `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`.
+`FLOW_VARIANT` selects another build folder.
+
+`make eco` repairs the routed database of `FLOW_VARIANT` (slew, capacitance,
+fanout, setup and hold) into the variant `FLOW_VARIANT_eco` and finishes it
+to GDS (`flow/eco.tcl`). `make signoff-eco` runs it against sign-off's own
+parasitics of the last sign-off run and then the whole of `tools/checks.sh
+signoff` on the result.
 
 Build products go to `build/`, which may be a link to a larger disk.
 
