@@ -5,7 +5,7 @@ WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/griffon_bre/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route gds picture ci ci-flow floorplan-check clock macro eco views signoff signoff-eco clean-flow
+.PHONY: synth floorplan place cts route gds picture ci ci-flow floorplan-check clock macro parasitics eco views signoff clean-flow
 
 # FLOW STAGES
 synth:
@@ -86,54 +86,61 @@ macro:
 	MACRO_ODB=$(MACRO_ODB) MACRO_SPEF=$(MACRO_SPEF) MACRO_CORNER=$(MACRO_CORNER) MACRO_LIBS="$(CLOCK_LIBS_$(MACRO_CORNER))" \
 		CONSTRAINTS_DIR=$(CURDIR)/constraints openroad -no_splash -exit tools/macro_pins.tcl
 
+# PARASITICS PER CORNER
+# Sign-off reads the slow corner's wire capacitance 12% above the extraction's nominal and
+# the fast corner's 12% below it (C_UNIT 1.12 and 0.88 PF in its SPEF of run base), so each
+# corner's SPEF is the flow's extraction with that unit.
+PARASITICS := $(RESULTS)/parasitics
+
+parasitics:
+	mkdir -p $(PARASITICS)
+	cp $(RESULTS)/6_final.spef $(PARASITICS)/typ.spef
+	for corner in slow:1.12 fast:0.88; do \
+		sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT '$${corner#*:}' PF/' $(RESULTS)/6_final.spef > $(PARASITICS)/$${corner%:*}.spef; \
+		grep -q "^\*C_UNIT $${corner#*:} PF$$" $(PARASITICS)/$${corner%:*}.spef || exit 1; \
+	done
+
 # ECO
-# Repairs the routed database of FLOW_VARIANT into the variant $(FLOW_VARIANT)_eco and
-# finishes that one. Sign-off's parasitics of the source variant can be given per corner in
-# place of the flow's SPEF.
-ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
-ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
+# Repairs the routed database of FLOW_VARIANT into the variant $(FLOW_VARIANT)_eco on its
+# own extraction at the slow and fast corners, and finishes that one.
 ECO := $(ORFS) FLOW_VARIANT=$(FLOW_VARIANT)_eco
 
-eco:
-	$(ECO) ECO_STEP=route ECO_SOURCE=$(RESULTS) ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) \
-		ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+eco: parasitics
+	$(ECO) ECO_STEP=route ECO_SOURCE=$(RESULTS) ECO_SPEF_SLOW=$(PARASITICS)/slow.spef \
+		ECO_SPEF_FAST=$(PARASITICS)/fast.spef RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(ECO) ECO_STEP=antennas RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_antennas run
 	$(ECO) do-6_report do-gds
 	cp $(RESULTS)_eco/6_1_fill.sdc $(RESULTS)_eco/6_final.sdc
 	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/1_2_yosys.v $(RESULTS)_eco/
 
 # HAND-OFF VIEWS
-# The timing views are written one corner a session from the routed constraints, less their
-# driving cells. The mode files are handed off as the SDC.
+# The timing views are written one corner a session, each from its own corner's parasitics
+# and the routed constraints less their driving cells. The mode files are handed off as the SDC.
 VIEWS := build/views
 VIEWS_LIBS_typ := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
 	$(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-VIEW := VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef VIEWS_SDC=$(VIEWS)/griffon_bre_views.sdc \
-	VIEWS_DIR=$(VIEWS) openroad -no_splash -exit tools/views.tcl
+VIEW := VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SDC=$(VIEWS)/griffon_bre_views.sdc VIEWS_DIR=$(VIEWS) \
+	openroad -no_splash -exit tools/views.tcl
 
-views:
+views: parasitics
 	mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell ' $(RESULTS)/6_final.sdc > $(VIEWS)/griffon_bre_views.sdc
-	VIEWS_CORNER=fast VIEWS_LIBS="$(CLOCK_LIBS_fast)" $(VIEW)
-	VIEWS_CORNER=typ VIEWS_LIBS="$(VIEWS_LIBS_typ)" $(VIEW)
-	VIEWS_CORNER=slow VIEWS_LIBS="$(CLOCK_LIBS_slow)" VIEWS_ABSTRACT=1 $(VIEW)
+	VIEWS_CORNER=fast VIEWS_SPEF=$(PARASITICS)/fast.spef VIEWS_LIBS="$(CLOCK_LIBS_fast)" $(VIEW)
+	VIEWS_CORNER=typ VIEWS_SPEF=$(PARASITICS)/typ.spef VIEWS_LIBS="$(VIEWS_LIBS_typ)" $(VIEW)
+	VIEWS_CORNER=slow VIEWS_SPEF=$(PARASITICS)/slow.spef VIEWS_LIBS="$(CLOCK_LIBS_slow)" VIEWS_ABSTRACT=1 $(VIEW)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/griffon_bre.gds
-	cp $(RESULTS)/6_final.spef $(VIEWS)/griffon_bre.spef
+	for corner in slow typ fast; do cp $(PARASITICS)/$$corner.spef $(VIEWS)/griffon_bre_$$corner.spef; done
 	cp constraints/griffon_bre_func.sdc constraints/griffon_bre_shift.sdc constraints/griffon_bre_mbist.sdc \
 		constraints/griffon_bre_interface.sdc $(VIEWS)/
 
 # FULL SIGN-OFF
-# The flow from synthesis to GDS, then the sign-off command in every mode and corner and
-# the project's own scripts. It takes hours and runs outside CI.
-signoff: gds
-	tools/checks.sh signoff
-
-# The ECO on the signed-off variant, repaired against sign-off's own parasitics of it, and
-# the whole sign-off again on the result.
-SIGNOFF_PARASITICS := build/signoff/griffon_bre/parasitics
-signoff-eco:
-	$(MAKE) eco ECO_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+# The flow from synthesis to GDS, the ECO on its routed database, then the sign-off command
+# in every mode and corner and the project's own scripts on the ECO's result. It takes hours
+# and runs outside CI.
+signoff:
+	$(MAKE) gds
+	$(MAKE) eco
 	FLOW_VARIANT=$(FLOW_VARIANT)_eco tools/checks.sh signoff
 
 clean-flow:

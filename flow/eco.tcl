@@ -37,8 +37,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
-# Each corner takes the SPEF named for it, so that sign-off's own extraction can be given in
-# place of the flow's, which reads 0.4 ns less slew on the worst crossing net.
+# Each corner takes the extraction scaled to its own wire capacitance, as sign-off reads it
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
 }
@@ -85,6 +84,12 @@ set_wire_rc -signal -resistance 3.1e-3 -capacitance 2.6e-4
 set_dont_use {sg13g2_*df* sg13g2_dlh* sg13g2_dll*}
 
 global_route -start_incremental
+source [file join [file dirname [info script]] clock_gates.tcl]
+for {set round 1} {$round <= 4} {incr round} {
+  if {![llength [delay_gated_branches]]} break
+}
+source [file join [file dirname [info script]] long_nets.tcl]
+buffer_long_nets
 
 # The margins cover the nets that repair creates, which are timed from estimates until the
 # next extraction. On run b6 the heavier wire flattered hold, and the SRAM address pins of

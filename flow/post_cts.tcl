@@ -27,6 +27,59 @@ foreach name $::sram_clock_pins {
   puts [format "%s clocked from %s, %.0f um from its clock pin" $name [$net getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# BUFFERS ACROSS A COLUMN
+# The tree builder places a branch point at the centre of its region whatever lies there,
+# and where that centre falls on a buffer column, legalization moves the buffer to one side.
+# A buffer left on the far side of the column from all its loads drives a net that runs
+# round the column's end: in run base, clkbuf_8_22__f_clk_regs drove 1.6 mm of wire to four
+# leaf buffers, which made branch 2's registers 0.28 ns later than the mean. Such a buffer
+# is moved to the centre of its loads, so that only its input net crosses the column.
+set columns {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_1P_256x48* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend columns [list [$box xMin] [$box xMax]]
+}
+
+proc beyond_column {x load_xs columns} {
+  foreach column $columns {
+    lassign $column west east
+    set across 0
+    foreach load_x $load_xs {
+      if {($x < $west && $load_x > $east) || ($x > $east && $load_x < $west)} { incr across }
+    }
+    if {$across == [llength $load_xs]} { return 1 }
+  }
+  return 0
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && ![string match *delaybuf_* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set load_xs {}
+  set load_ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend load_xs $x
+    lappend load_ys $y
+  }
+  if {![llength $load_xs]} continue
+  lassign [$inst getLocation] x y
+  if {![beyond_column $x $load_xs $columns]} continue
+  set centre_x [expr {round([tcl::mathop::+ {*}$load_xs] / double([llength $load_xs]))}]
+  set centre_y [expr {round([tcl::mathop::+ {*}$load_ys] / double([llength $load_ys]))}]
+  $inst setLocation $centre_x $centre_y
+  incr moved
+  puts [format "Moved %s from (%.1f, %.1f) to the centre of its %d loads (%.1f, %.1f)" [$inst getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $load_xs] \
+    [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+}
+puts "Moved $moved clock buffers to the side of their loads"
+detailed_placement
+
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, which exists only now that the
 # tree is built, so the constraints are read again before timing repair.

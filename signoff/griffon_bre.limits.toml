@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                       # ceiling: twice the 32,000-instance estimate
+cells = 64000                       # twice the 32,000-instance estimate; size allows 1.5 times this
 
 [timing]
 max_delay_ns = 7.299                # crossings and asynchronous inputs: one main clock period
@@ -64,3 +64,7 @@ max = 15
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"             # outline at 52% starting utilization, 4:1
+max = 3615000
