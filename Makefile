@@ -5,7 +5,7 @@ WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/griffon_bre/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route gds picture ci ci-flow floorplan-check clock macro parasitics eco views signoff clean-flow
+.PHONY: synth floorplan place cts route gds picture ci ci-flow floorplan-check clock macro parasitics eco views port-timing signoff clean-flow
 
 # FLOW STAGES
 synth:
@@ -133,6 +133,18 @@ views: parasitics
 	for corner in slow typ fast; do cp $(PARASITICS)/$$corner.spef $(VIEWS)/griffon_bre_$$corner.spef; done
 	cp constraints/griffon_bre_func.sdc constraints/griffon_bre_shift.sdc constraints/griffon_bre_mbist.sdc \
 		constraints/griffon_bre_interface.sdc $(VIEWS)/
+
+# PORT TIMING OF THE VIEWS
+# The abstract and each corner's Liberty view in a chip top of one instance, beside the port
+# budgets of every mode, counted from the mean clock arrivals written with the views.
+PORT_TIMING := build/port_timing
+
+port-timing:
+	for corner in slow fast; do \
+		PORT_TIMING_CORNER=$$corner PORT_TIMING_VIEWS=$(VIEWS) PORT_TIMING_OUT=$(PORT_TIMING) \
+		PORT_TIMING_MEAN="$$(cat $(VIEWS)/griffon_bre_$${corner}_clock_means.txt)" \
+		CONSTRAINTS_DIR=$(CURDIR)/constraints openroad -no_splash -exit tools/port_timing.tcl || exit 1; \
+	done
 
 # FULL SIGN-OFF
 # The flow from synthesis to GDS, the ECO on its routed database, then the sign-off command

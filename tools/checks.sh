@@ -42,6 +42,7 @@ case $suite in
     step macro-fast make macro MACRO_CORNER=fast
     step floorplan make floorplan-check
     step views make views
+    step port-timing make port-timing
     ;;
   *)
     echo "unknown suite $suite"

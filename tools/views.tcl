@@ -46,6 +46,16 @@ read_sdc $::env(VIEWS_SDC)
 read_spef $::env(VIEWS_SPEF)
 set_propagated_clock [all_clocks]
 
+# MEAN CLOCK ARRIVALS
+# The port budgets count from each clock's mean arrival at the registers, which the timing
+# view does not hold, so it is written beside it for the port timing of the views.
+source [file join [file dirname [info script]] .. flow clock_gates.tcl]
+set means [open $::env(VIEWS_DIR)/griffon_bre_${corner}_clock_means.txt w]
+foreach clock {clk ctl_clk} {
+  puts $means [format "%s %.3f" $clock [mean_arrival [all_registers -clock [get_clocks $clock] -clock_pins]]]
+}
+close $means
+
 # TIMING VIEW
 write_timing_model -library_name griffon_bre_$corner $::env(VIEWS_DIR)/griffon_bre_$corner.lib
 
