@@ -6,7 +6,7 @@ FLOW_DIR := $(PROJECT_DIR)/flow
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 
 # A fixed thread count keeps runs repeatable and leaves the other cores free
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 # MACRO VIEWS
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
