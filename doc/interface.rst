@@ -98,7 +98,7 @@ Ports
      - in
      - 1
      - ``clk``
-     - memory BIST request level
+     - memory BIST request level, changed only between tests
    * - ``mbist_done``
      - out
      - 1
@@ -123,12 +123,21 @@ Ports
      - in, out
      - 16, 16
      - both
-     - scan chains 0 to 14 on ``clk``, chain 15 on ``ctl_clk``
+     - scan chains 0 to 14 on ``clk``, chain 15 on ``ctl_clk``; ``scan_out`` follows the last flop of
+       its chain in every mode
 
 ``smp_i``, ``smp_q``, ``acq_req`` and ``mbist_en`` are sampled by registers
-at the pins. ``rec_ready`` is used in the cycle in which it is presented.
-Outputs come straight from registers. ``test_mode``, ``scan_en`` and
-``mbist_en`` are 0 in functional operation.
+at the pins, without a synchronizer, so they must be driven from ``clk``.
+The register port inputs are sampled by ``ctl_clk`` registers in the same
+way. ``rec_ready`` is used in the cycle in which it is presented. Outputs
+come straight from registers. ``test_mode``, ``scan_en`` and ``mbist_en`` are
+0 in functional operation. ``test_mode`` and ``scan_en`` are static: they
+change only while both clocks are stopped or both resets are asserted.
+``mbist_en`` changes only between tests (see "Memory BIST").
+
+The scan chains are inserted in the layout and drive ``scan_out`` from the
+last flop of each chain, so ``scan_out`` changes in functional operation as
+well and carries no meaning there.
 
 Sample timing
 -------------
@@ -137,6 +146,11 @@ A search counts its samples from 0. If the rising edge of ``acq_req`` that
 starts the search is first sampled high at rising edge E of ``clk``, sample 0
 is the one on ``smp_i`` and ``smp_q`` at edge E + 2, and sample n the one at
 edge E + 2 + n. Every cycle carries a sample; there is no valid signal.
+
+A search that starts when the configuration reload after a ``clk`` reset
+ends (see "Ready after reset") has E at the edge at which the ``clk`` domain
+becomes ready. No pin shows that edge. A requester that needs to know
+sample 0 keeps ``acq_req`` low until CLK_READY reads 1 and raises it then.
 
 Search control
 --------------
@@ -165,7 +179,8 @@ the next) only when it is ready and ``mbist_en`` is low.
   a search.
 - **Memory BIST.** While ``mbist_en`` is high no edge is accepted and the
   previous value follows ``acq_req``, so a search after BIST needs a new
-  rising edge.
+  rising edge. An edge of ``acq_req`` sampled at the same clock edge as the
+  rise of ``mbist_en`` is not accepted either.
 
 Record link
 -----------
@@ -265,12 +280,19 @@ Register port
 
 Each access is a four-phase handshake on ``ctl_clk``. The requester raises
 ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable and keeps
-them so until ``cfg_ack`` rises. The block raises ``cfg_ack`` at least one
-cycle after it samples ``cfg_req`` high, with ``cfg_rdata`` valid for a read.
-The requester then drops ``cfg_req``, and the block drops ``cfg_ack`` after it
-samples ``cfg_req`` low. ``cfg_rdata`` is 0 while ``cfg_ack`` is low. A write
-takes effect in the cycle in which ``cfg_ack`` rises, so a read that follows
-returns the written value. Accesses are serial, so two of them never meet.
+them so until ``cfg_ack`` rises. The block raises ``cfg_ack`` at the first
+rising edge of ``ctl_clk`` at which it samples ``cfg_req`` high, and loads
+``cfg_rdata`` at the same edge for a read. The requester then drops
+``cfg_req``, and the block drops ``cfg_ack`` at the first edge at which it
+samples ``cfg_req`` low. ``cfg_rdata`` is 0 while ``cfg_ack`` is low and
+after a write. A write takes effect at the edge at which ``cfg_ack`` rises,
+so a read that follows returns the written value. Accesses are serial, so
+two of them never meet.
+
+After ``ctl_rst_n`` rises, the port samples ``cfg_req`` from the seventh
+rising edge of ``ctl_clk`` on: two edges for the reset synchronizer and four
+for the domain's start-up count. A request raised in the first cycle after
+the reset is acknowledged at the seventh edge.
 
 Registers
 ---------
@@ -367,17 +389,23 @@ Bits not listed read 0. Reset values apply after ``ctl_rst_n``.
 Symbol j of the unique word is sent j symbols after symbol 0, so symbol 31 is
 the last. Values of W or S outside their ranges give undefined results.
 
-COMMIT_BUSY is 1 from the commit write until the ``clk`` domain holds the
-committed set, and also while a reload after a ``clk`` reset is in flight or
-waits for the ``clk`` domain to leave reset. A commit written then is
-ignored. CLK_READY is a synchronized copy of the ``clk`` domain's
-ready flag. Both are live.
+COMMIT_BUSY is 1 from the commit write until the four-phase transfer of the
+committed set to the ``clk`` domain has returned to rest, and also while a
+reload after a ``clk`` reset is in flight or waits for the ``clk`` domain to
+leave reset. A commit written then is ignored. Once COMMIT_BUSY reads 0 after
+a commit, the ``clk`` domain holds the committed set as its waiting set or
+has already made it active. CLK_READY is a synchronized copy of the ``clk``
+domain's ready flag. Both are live.
 
 Registers 0x10 to 0x15 are a snapshot of ``clk`` domain state that the
 register file refreshes continuously over a handshake; a value is at most
-about 12 ``ctl_clk`` cycles old while both domains run. While the ``clk``
-domain is in reset the snapshot keeps its last value. The counters count
-from the last ``clk`` reset.
+about 12 ``ctl_clk`` cycles old while both domains run. All six registers are
+loaded at one ``ctl_clk`` edge from one copy of the state. A read at the edge
+of a refresh returns the value before it, and two reads in turn may come from
+different snapshots. While the ``clk`` domain is in reset the snapshot keeps
+its last value. After a ``ctl_clk`` reset the six registers read 0 until the
+first refresh. The counters count from the last ``clk`` reset and wrap
+modulo 2^16.
 
 Configuration commit
 --------------------
@@ -385,7 +413,8 @@ Configuration commit
 The ``clk`` domain runs on an active configuration (W, S, THRESHOLD,
 NCO_START, NCO_SPACING, QUANT, UW_I, UW_Q). A write to the registers does not
 change it. A commit copies the registers into a committed set in the
-``ctl_clk`` domain, which changes at no other time, and sends that set to a
+``ctl_clk`` domain, which changes at no other time except as described under
+"Resets", and sends that set to a
 waiting set in the ``clk`` domain. The waiting set becomes active as soon as
 the engine is idle, or at the next accepted rising edge of ``acq_req``,
 whichever comes first. A search therefore runs on one configuration from
@@ -399,18 +428,32 @@ it started.
 - A commit that arrives during a search waits; a second arrival replaces the
   first. A commit arrives in the cycle in which the waiting set is loaded; an
   accepted ``acq_req`` edge in that cycle or later applies it.
+- The commit write loads the committed set at once and starts the transfer at
+  the next ``ctl_clk`` edge. A ``ctl_clk`` reset that begins between those two
+  edges leaves the committed set with the new values but sends nothing, and
+  COMMIT_BUSY then reads 0. The ``clk`` domain keeps its set until the next
+  commit, or until a ``clk`` reset reloads the committed set.
 
 Resets
 ------
 
 ``rst_n`` and ``ctl_rst_n`` are asserted asynchronously and released through
-a synchronizer in their own domain. No port accepts a transfer while the
-logic behind it is in reset.
+a synchronizer in their own domain, which leaves reset at the second rising
+edge of its clock after the pin rises. No port accepts a transfer while the
+logic behind it is in reset. In the first cycles after a reset:
+
+- the pin registers take ``acq_req`` and ``mbist_en`` from the third rising
+  edge of ``clk`` after ``rst_n`` rises, and a rising edge of ``acq_req`` is
+  accepted only once the reload is done (see "Ready after reset");
+- the register port acknowledges a request at the seventh rising edge of
+  ``ctl_clk`` after ``ctl_rst_n`` rises at the earliest (see "Register port").
 
 A reset of the ``clk`` domain alone:
 
-- clears the search, the record queues and the counters, drops ``rec_valid``
-  and ``mbist_done``, and sets the search number to 0;
+- clears the search, the record queues and the counters, drops ``rec_valid``,
+  ``mbist_done`` and ``mbist_fail``, clears the BIST fail bits, and sets the
+  search number to 0. A memory test in progress is aborted, and it starts
+  again from the beginning if ``mbist_en`` is high when the reset ends;
 - once it ends, reloads the committed set from the ``ctl_clk`` domain over the
   commit crossing and makes it active. CLK_READY rises when the reload is
   done, and only then is ``acq_req`` accepted (see "Ready after reset"). The
@@ -418,7 +461,9 @@ A reset of the ``clk`` domain alone:
 
 A reset of the ``ctl_clk`` domain alone:
 
-- holds ``cfg_ack`` low and returns the registers to their reset values;
+- holds ``cfg_ack`` low and returns the registers to their reset values.
+  Registers 0x10 to 0x15 read 0 until the first snapshot after the reset. The
+  ``clk`` domain, a search and a memory test go on;
 - leaves the committed set as it is, so the search goes on with its active
   configuration and a later ``clk`` reload gets the last committed set. A
   transfer in flight when the reset starts completes with the set it carried.
@@ -440,9 +485,25 @@ all ten macros in parallel, twice: with solid data (all 0, all 1) and with
 alternating data (0101 and 1010 across the bits of each word). At the end
 ``mbist_done`` rises, ``mbist_fail`` shows whether any macro failed, and
 the ENGINE fail bits give the macro. Both outputs hold until ``mbist_en`` falls,
-and then return to 0. A fall of ``mbist_en`` before the end aborts the test.
-The memories are not used functionally in the cycle before and after each
-change of their BIST enable. The memory contents are lost.
+and then return to 0. The memories are not used functionally in the cycle
+before and after each change of their BIST enable. The memory contents are
+lost.
+
+``mbist_done`` rises at the 5,133rd rising edge of ``clk`` after the edge at
+which ``mbist_en`` is first sampled high: 5,120 March accesses and 13 cycles
+to hand the macros over and back. It falls at the first edge after the one
+at which ``mbist_en`` is first sampled low. The ENGINE fail bits reach the
+register port through the snapshot, so they are read while ``mbist_done`` is
+high, with ``ctl_clk`` running.
+
+A fall of ``mbist_en`` before ``mbist_done`` aborts the test, and
+``mbist_done`` stays 0. The controller hands the macros back to the search
+at the seventh edge after the one at which the fall is sampled. A rising
+edge of ``acq_req`` sampled at the same edge as that fall starts a search
+whose first buffer write (samples 0 and 1) is blocked, so the fine record of
+a detection at position 0 of that search is undefined. An edge one cycle later, or any
+edge after a complete test, starts a normal search. A new rise of
+``mbist_en`` after an abort starts the test from the beginning.
 
 Requests that meet
 ------------------
@@ -468,5 +529,20 @@ Requests that meet
      - a restart
    * - ``mbist_en`` rise during a search
      - the search stops; records already queued still leave
-   * - ``acq_req`` edge while ``mbist_en`` is high
+   * - ``acq_req`` edge while ``mbist_en`` is high, or at the edge of its rise
      - ignored
+   * - ``acq_req`` edge at the edge at which a fall of ``mbist_en`` aborts a test
+     - the search starts, but its first buffer write is blocked (see "Memory BIST");
+       an edge one cycle later is unaffected
+   * - ``acq_req`` edge at the fall of ``mbist_en`` after ``mbist_done``
+     - the search starts normally
+   * - ``rst_n`` during a memory test
+     - the test is aborted, and starts again if ``mbist_en`` is high when the reset ends
+   * - ``ctl_rst_n`` between a commit write and the next ``ctl_clk`` edge
+     - the committed set holds the new values, nothing is sent, and COMMIT_BUSY reads 0
+   * - read of registers 0x10 to 0x15 at the edge of a snapshot refresh
+     - the value before the refresh; each register read comes from one snapshot
+   * - lock and fine record ready in one cycle
+     - the lock record is presented first; the order between the two kinds is free
+   * - ``rec_ready`` low with a queue full
+     - the presented record is held, and a new record of that kind is dropped and counted

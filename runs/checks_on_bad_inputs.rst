@@ -55,6 +55,30 @@ placed database; nothing of them is committed except the cases in
      - ``FAIL branches[0].branch/buffer.sram misses hold by 0.173 ns at an
        input``, ``MACRO FAIL``; and ``... read path misses setup by 2.106
        ns``, ``MACRO FAIL``
+   * - ``tools/port_table.py``
+     - ``tests/cases/port_table_pin_without_rect.lef``, and a LEF path that
+       does not exist
+     - ``port_table: ...:20: pin clk has no PORT with a RECT`` (exit 1); and
+       ``... not found`` (exit 1)
+   * - ``tools/port_timing.tcl``
+     - run base_eco's views with a mean ``clk`` arrival of 9.0 ns given in
+       place of 2.130 ns
+     - ``FAIL 318 port margins below 0 at the slow corner ...``, ``PORT
+       TIMING FAIL``; with 2.130 ns, ``PORT TIMING PASS``
+   * - ``tools/views.tcl`` (antenna data of the abstract)
+     - run base_eco's routed database with an extra ``PIN spare_in`` written
+       into the abstract (``tests/cases/views_pin_without_port.tcl``)
+     - ``FAIL PIN spare_in of the abstract has no port in the block``,
+       ``VIEWS FAIL`` (exit 1); without the case, 83 pins with
+       ``ANTENNAGATEAREA`` and 126 with ``ANTENNADIFFAREA``
+   * - ``tests/mbist/run.sh``
+     - run base_eco's netlist with a fault planted in branch 3's buffer and
+       branch 4's bit expected (``tests/cases/mbist_wrong_macro_bit.txt``);
+       a copy of the netlist with the D input of branch 3's capture fail
+       bit tied to 0; a netlist path that does not exist
+     - ``buffer3 mbist_fail 1 fail bits 0000001000 expected 0000010000 ...
+       FAIL``, ``MBIST FAIL``; ``mbist_fail stays low with a planted
+       fault``, ``MBIST FAIL``; ``no netlist /nonexistent/6_final.v``
 
 The bench's own checks were seen to fail on planted faults in a behavioural
 stand-in of the top (18 faults, each failing its run), and the sign-off

@@ -1515,6 +1515,7 @@ module griffon_bre_tb;
     bre_search_model later;
     int rise_at;
     int taken;
+    bit [31:0] data;
     power_up();
     configure(a);
     full_scale = 1;
@@ -1538,6 +1539,8 @@ module griffon_bre_tb;
     if (mbist_fail !== 1'b0)
       fail("mbist_fail with fault-free macros");
     expect_engine(32'h03FF_0C00, 32'h0000_0400, "ENGINE at the end of BIST");
+    reg_read(ENGINE, data);
+    note($sformatf("mbist_fail %b, BIST fail bits %b", mbist_fail, data[25:16]));
     mbist_plan[cycle + 3] = 0;
     wait_cycles(10);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
@@ -1583,10 +1586,9 @@ module griffon_bre_tb;
         fail("mbist_fail stays low with a planted fault");
       repeat (30) @(negedge ctl_clk);
       reg_read(ENGINE, data);
+      note($sformatf("mbist_fail %b, BIST fail bits %b", mbist_fail, data[25:16]));
       if (data[25:16] != mask[9:0] || !data[10] || !data[11])
         fail($sformatf("ENGINE reads %h, fail bits %b, expected %b", data, data[25:16], mask[9:0]));
-      else
-        note($sformatf("BIST fail bits %b", data[25:16]));
       mbist_plan[cycle + 3] = 0;
       wait_cycles(10);
       if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)

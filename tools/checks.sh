@@ -36,6 +36,7 @@ case $suite in
     step signoff signoff run signoff/griffon_bre.toml -D variant=$variant -j 8 "${record[@]}"
     step xprop tests/xprop/run.sh build/xprop
     step scan-shift tests/scan/run.sh $results/6_final.v build/scan
+    step mbist tests/mbist/run.sh $results/6_final.v build/mbist
     step clock-slow make clock CLOCK_CORNER=slow
     step clock-fast make clock CLOCK_CORNER=fast
     step macro-slow make macro MACRO_CORNER=slow

@@ -304,6 +304,7 @@ proc figure {table key {pattern %s}} {
 
 set groups {}
 set missing 0
+set short 0
 set signals {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -354,6 +355,7 @@ foreach port [lsort -dictionary [dict keys $signals]] {
       foreach side {late early} {
         set value [set $side]
         if {$value eq ""} continue
+        if {$value < 0} { incr short }
         set slot [list $mode $side]
         if {![dict exists $groups $key $slot] || $value < [dict get $groups $key $slot]} {
           dict set groups $key $slot $value
@@ -398,4 +400,7 @@ close $report
 if {$missing} {
   stop "$missing budgeted ports lack an arc in [file tail $block_lib]"
 }
-puts "PORT TIMING DONE"
+if {$short} {
+  stop "$short port margins below 0 at the $corner corner, in [file tail $::env(PORT_TIMING_OUT)]/port_timing_$corner.txt"
+}
+puts "PORT TIMING PASS"

@@ -63,7 +63,138 @@ write_timing_model -library_name griffon_bre_$corner $::env(VIEWS_DIR)/griffon_b
 # The netlist keeps the antenna diodes, which the SPEF and the GDS hold, and leaves out only
 # the filler cells.
 if {[info exists ::env(VIEWS_ABSTRACT)] && $::env(VIEWS_ABSTRACT)} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/griffon_bre.lef
+  set abstract $::env(VIEWS_DIR)/griffon_bre.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+
+  # CELL PIN ANTENNA AREAS
+  # The odb getters of these areas fill a C++ vector, which Tcl cannot pass, so each library of
+  # the database is written out as LEF and its areas are read back. A cell pin that lists an area
+  # on several layers counts its largest, which for the kit's cells and SRAMs is the area on its
+  # top layer.
+  close [file tempfile cells_lef .lef]
+  set cell_areas {}
+  foreach library [[ord::get_db] getLibs] {
+    if {![odb::write_macro_lef $library $cells_lef]} {
+      stop "library [$library getName] could not be written as LEF"
+    }
+    set stream [open $cells_lef]
+    foreach line [split [read $stream] \n] {
+      regexp {^\s*MACRO\s+(\S+)} $line -> master
+      regexp {^\s*PIN\s+(\S+)} $line -> pin
+      if {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind area]} {
+        set key [list $kind $master $pin]
+        if {![dict exists $cell_areas $key] || $area > [dict get $cell_areas $key]} {
+          dict set cell_areas $key $area
+        }
+      }
+    }
+    close $stream
+  }
+  file delete $cells_lef
+
+  # PORT NET AREAS
+  # Diodes are input pins with a diffusion area only.
+  set port_areas {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set port [$bterm getName]
+    set totals {GATE 0.0 DIFF 0.0}
+    set net [$bterm getNet]
+    set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    foreach iterm $iterms {
+      set master [[$iterm getInst] getMaster]
+      set cell_pin [[$iterm getMTerm] getName]
+      set expected GATE
+      if {[$master getType] eq "CORE_ANTENNACELL" || [$iterm getIoType] eq "OUTPUT"} {
+        set expected DIFF
+      }
+      foreach kind {GATE DIFF} {
+        set key [list $kind [$master getName] $cell_pin]
+        if {[dict exists $cell_areas $key]} {
+          dict set totals $kind [expr {[dict get $totals $kind] + [dict get $cell_areas $key]}]
+        } elseif {$kind eq $expected} {
+          stop "[[$iterm getInst] getName]/$cell_pin on port $port has no antenna [string tolower $kind] area"
+        }
+      }
+    }
+    set needed [expr {[$bterm getIoType] eq "INPUT" ? "GATE" : "DIFF"}]
+    if {[dict get $totals $needed] == 0} {
+      stop "port $port has no cell pin with an antenna [string tolower $needed] area on its net"
+    }
+    dict set port_areas $port $totals
+  }
+
+  # ANTENNA DATA ON THE ABSTRACT
+  # The areas follow the pin's PORT groups, where the LEF syntax puts them, on the pin's lowest
+  # layer, because a wire of the chip reaches the gates behind the pin only from that layer on.
+  set stream [open $abstract]
+  set lines [split [read $stream] \n]
+  close $stream
+  set macros 0
+  set pin ""
+  set text {}
+  set counts {GATE 0 DIFF 0}
+  foreach line $lines {
+    if {[regexp {^\s*MACRO\s} $line]} {
+      incr macros
+    }
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> name]} {
+      if {$pin ne ""} {
+        stop "PIN $name of the abstract opens inside PIN $pin"
+      }
+      set pin $name
+      set use SIGNAL
+      set layer ""
+    } elseif {$pin ne ""} {
+      regexp {^\s*USE\s+(\S+)\s*;} $line -> use
+      if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+        set tech_layer [[ord::get_db_tech] findLayer $name]
+        if {$tech_layer eq "NULL"} {
+          stop "PIN $pin of the abstract is on an unknown layer $name"
+        }
+        if {$layer eq "" || [$tech_layer getRoutingLevel] < $level} {
+          set layer $name
+          set level [$tech_layer getRoutingLevel]
+        }
+      }
+      if {[regexp {^\s*END\s+(\S+)\s*$} $line -> name]} {
+        if {$name ne $pin} {
+          stop "END $name of the abstract closes PIN $pin"
+        }
+        if {$use ni {POWER GROUND}} {
+          if {![dict exists $port_areas $pin]} {
+            stop "PIN $pin of the abstract has no port in the block"
+          }
+          if {$layer eq ""} {
+            stop "PIN $pin of the abstract has no layer"
+          }
+          foreach kind {DIFF GATE} {
+            set area [dict get $port_areas $pin $kind]
+            if {$area > 0} {
+              lappend text [format "    ANTENNA%sAREA %.6g LAYER %s ;" $kind $area $layer]
+              dict incr counts $kind
+            }
+          }
+          dict unset port_areas $pin
+        }
+        set pin ""
+      }
+    }
+    lappend text $line
+  }
+  if {$pin ne ""} {
+    stop "PIN $pin of the abstract is not closed"
+  }
+  if {$macros != 1} {
+    stop "the abstract holds $macros macros, not one"
+  }
+  if {[dict size $port_areas] > 0} {
+    stop "ports missing from the abstract: [dict keys $port_areas]"
+  }
+  set stream [open $abstract w]
+  puts -nonewline $stream [join $text \n]
+  close $stream
+  puts "abstract antenna data: [dict get $counts GATE] pins with ANTENNAGATEAREA, [dict get $counts DIFF] with ANTENNADIFFAREA"
 
   set fillers {}
   foreach library [[ord::get_db] getLibs] {
