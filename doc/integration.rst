@@ -545,7 +545,8 @@ gives what each does alone, and these are the points the chip relies on.
      - ``cfg_ack`` stays low and the registers return to their reset
        values. The search, the record link and a memory test go on.
      - The port acknowledges a request at the seventh rising edge of
-       ``ctl_clk`` at the earliest.
+       ``ctl_clk`` at the earliest. A ``cfg_req`` that is still high from
+       before the reset is served again then, on the reset registers.
 
 At power-up both clocks run, both resets are asserted and then released in
 any order. The chip waits for CLK_READY, writes the configuration, commits it,
@@ -570,15 +571,18 @@ The memory test runs in functional mode (``test_mode`` and ``scan_en`` 0):
    bit of each macro is in register ENGINE (0x10), with the buffers of
    branches 0 to 5 in bits 16 to 21 and the history memories 0 to 3 in bits
    22 to 25. It is read over the register port while ``mbist_done`` is high.
+   The register is a snapshot that follows ``mbist_done`` some ``ctl_clk``
+   cycles late, so the fail bits are taken from a read whose bit 10
+   (``mbist_done``) is 1.
 4. Drop ``mbist_en``. ``mbist_done`` and ``mbist_fail`` fall at the ``clk``
    edge after the one that samples ``mbist_en`` low.
 5. Start a search with a new rising edge of ``acq_req``. The memories hold
    test data, which a new search never reads.
 
 Dropping ``mbist_en`` before ``mbist_done`` aborts the test. The macros
-return to the search seven cycles later, so ``acq_req`` must not rise at the
-same clock edge as such a fall (see the interface note, section "Memory
-BIST").
+return to the search at most seven cycles after the edge that samples the
+fall, so ``acq_req`` must not be first sampled high at that same edge (see
+the interface note, section "Memory BIST").
 
 Scan chains
 -----------
@@ -609,9 +613,9 @@ clocks. All 9,139 flops are on a chain, the synchronizers included.
 
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at 25 MHz
 or slower. In test mode the reset synchronizers are bypassed and the reset
-pins reach every flop, so ``rst_n`` and ``ctl_rst_n`` are held high during
-shift. The chains also drive ``scan_out`` in functional operation, where it
-toggles and carries no meaning.
+pins reach every flop that has a reset, so ``rst_n`` and ``ctl_rst_n`` are
+held high during shift. The chains also drive ``scan_out`` in functional
+operation, where it toggles and carries no meaning.
 
 Requests that meet
 ------------------
@@ -629,9 +633,12 @@ logic can cause.
      - serial on the one port. A commit copies the registers as written
        before it. A commit written while COMMIT_BUSY reads 1 is ignored.
    * - commit and a rising edge of ``acq_req``
-     - the new set is applied before the search starts if it has arrived in
-       that cycle or earlier, otherwise it waits until the search ends or the
-       next restart. Once COMMIT_BUSY reads 0, it has arrived.
+     - the new set is applied before the search starts if it has arrived at
+       or before the ``clk`` edge that first samples ``acq_req`` high,
+       otherwise it waits until the search ends or the next restart. Once
+       COMMIT_BUSY reads 0, it has arrived.
+   * - commit during a memory test
+     - applied as soon as it arrives, because the engine is idle.
    * - snapshot refresh and a read of registers 0x10 to 0x15
      - the read returns the value before the refresh. Each register read
        comes from one snapshot, and two reads may come from different ones.
@@ -639,15 +646,16 @@ logic can cause.
      - ignored; a search after the test needs a new rising edge.
    * - ``acq_req`` at the edge at which ``mbist_en`` falls
      - a normal start after a complete test. After an aborted test the first
-       buffer write of the search is lost, so ``acq_req`` rises at least one
-       cycle later.
+       buffer write of the search can be lost, so ``acq_req`` is first
+       sampled high at least one cycle later.
    * - ``rec_ready`` low (backpressure)
      - the presented record is held for any time. Behind it two lock records
        and four fine records wait, lock records first. A record that finds
        its queue full is dropped and counted (LOCK_DROPS, FINE_DROPS).
    * - rising edge of ``acq_req`` with a record presented
      - the presented record stays until taken; queued records of the old
-       search are discarded and not counted as drops.
+       search are discarded and not counted as drops. If the engine is
+       already idle, nothing is discarded and the queued records leave first.
 
 Views
 -----
@@ -669,20 +677,29 @@ made as follows.
      - ``griffon_bre.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the routed database:
        signal pins, the TopMetal1 straps as supply pins, one obstruction per
-       layer
+       layer; the antenna gate and diffusion areas of the cells behind each
+       signal pin are added to it (``make views`` from commit 0d0f130 on)
    * - timing, slow, typical and fast
      - ``griffon_bre_slow.lib``, ``griffon_bre_typ.lib``,
        ``griffon_bre_fast.lib``
-     - ``write_timing_model`` on the routed database with the flow's
-       extraction and the routed SDC less its driving cells, one session per
+     - ``write_timing_model`` on the routed database with that corner's
+       parasitics and the routed SDC less its driving cells, one session per
        corner with that corner's cell and SRAM Liberty
+   * - clock means
+     - ``griffon_bre_slow_clock_means.txt``, and the same for typical and
+       fast
+     - the mean arrival of each clock over its registers in the same
+       session, from which ``make port-timing`` counts the budgets
    * - netlist
      - ``griffon_bre.v``
      - ``write_verilog`` of the routed database without the filler cells,
        antenna diodes kept
    * - parasitics
-     - ``griffon_bre.spef``
-     - the flow's extraction, one nominal set for every corner
+     - ``griffon_bre_slow.spef``, ``griffon_bre_typ.spef``,
+       ``griffon_bre_fast.spef``
+     - the flow's extraction, with the wire capacitance of each corner
+       (``C_UNIT`` 1.12 PF at slow, 1 PF at typical and 0.88 PF at fast, as
+       sign-off reads them)
    * - constraints
      - ``griffon_bre_func.sdc``, ``griffon_bre_shift.sdc``,
        ``griffon_bre_mbist.sdc``, ``griffon_bre_interface.sdc``

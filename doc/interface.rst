@@ -98,7 +98,7 @@ Ports
      - in
      - 1
      - ``clk``
-     - memory BIST request level, changed only between tests
+     - memory BIST request level; a rise starts a test, a fall ends or aborts it
    * - ``mbist_done``
      - out
      - 1
@@ -128,16 +128,20 @@ Ports
 
 ``smp_i``, ``smp_q``, ``acq_req`` and ``mbist_en`` are sampled by registers
 at the pins, without a synchronizer, so they must be driven from ``clk``.
-The register port inputs are sampled by ``ctl_clk`` registers in the same
-way. ``rec_ready`` is used in the cycle in which it is presented. Outputs
-come straight from registers. ``test_mode``, ``scan_en`` and ``mbist_en`` are
-0 in functional operation. ``test_mode`` and ``scan_en`` are static: they
-change only while both clocks are stopped or both resets are asserted.
-``mbist_en`` changes only between tests (see "Memory BIST").
+The register port inputs have no pin registers. They go straight into the
+access decode, the register writes and the read multiplexer ahead of
+``cfg_rdata``, so they must be driven from ``ctl_clk``. ``rec_ready`` is
+used in the cycle in which it is presented. Outputs come straight from
+registers. ``test_mode``, ``scan_en`` and ``mbist_en`` are 0 in functional
+operation. ``test_mode`` and ``scan_en`` are static: they change only while
+both clocks are stopped or both resets are asserted. ``mbist_en`` rises to
+start a memory test and falls to end it, and it stays 0 in scan test (see
+"Memory BIST").
 
 The scan chains are inserted in the layout and drive ``scan_out`` from the
 last flop of each chain, so ``scan_out`` changes in functional operation as
-well and carries no meaning there.
+well and carries no meaning there. In the RTL the chains do not exist yet,
+``scan_in`` is unused and ``scan_out`` is tied to 0.
 
 Sample timing
 -------------
@@ -161,7 +165,10 @@ the next) only when it is ready and ``mbist_en`` is low.
 - **Start.** An accepted edge starts a search on the active configuration. A
   commit that has arrived and is not applied yet is applied first. The search
   number steps by one (modulo 64) and is carried by every record of the
-  search.
+  search, so the first search after a ``clk`` reset is number 1. An edge
+  that finds the engine idle cancels nothing: records of the earlier search
+  that still wait behind the presented one are kept and leave ahead of the
+  new search's records.
 - **Restart.** An accepted edge during a search, or while the engine drains,
   cancels all work of the old search. Records of the old search that are
   queued are discarded, except a record already presented on ``rec_data``,
@@ -175,8 +182,9 @@ the next) only when it is ready and ``mbist_en`` is low.
   engine is idle once the drain has finished.
 - **Ready after reset.** After a ``clk`` reset the edge detector holds its
   previous value at 0 until the configuration reload is done. An ``acq_req``
-  that is high at that point, or rose during the reset or the reload, starts
-  a search.
+  that is sampled high at the edge at which the ``clk`` domain becomes ready
+  starts a search, however long it has been high. One that rose during the
+  reset or the reload and fell again before that edge starts nothing.
 - **Memory BIST.** While ``mbist_en`` is high no edge is accepted and the
   previous value follows ``acq_req``, so a search after BIST needs a new
   rising edge. An edge of ``acq_req`` sampled at the same clock edge as the
@@ -193,11 +201,11 @@ except at a ``clk`` reset. ``rec_ready`` may be held low for any time.
 Every detection gives one lock record and, unless the fine estimator's read
 stage is busy, one fine record. The lock records of a search leave in the
 order of their windows, and so do its fine records. Behind the presented
-record there is a two-entry lock buffer and a four-entry fine FIFO. A waiting
-lock record is always presented before a waiting fine record, so the
-interleaving of the two kinds is free. A record that finds its queue full is
-dropped and counted (LOCK_DROPS, FINE_DROPS). With ``rec_ready`` held high
-no record is ever dropped.
+record there is a two-entry lock buffer and a four-entry fine FIFO. A lock
+record, waiting or arriving in that cycle, is always presented before a
+waiting fine record, so the interleaving of the two kinds is free. A record
+that finds its queue full is dropped and counted (LOCK_DROPS, FINE_DROPS).
+With ``rec_ready`` held high no record is ever dropped.
 
 Lock record latency: with ``rec_ready`` high, the lock record of a window is
 on ``rec_data`` with ``rec_valid`` high at most 15 cycles after the cycle in
@@ -239,6 +247,9 @@ Lock record:
      - metric
      - metric of the peak, unsigned
 
+The fine record fields are defined bit-exact in the plan (section "Fine
+estimator").
+
 Fine record:
 
 .. list-table::
@@ -264,7 +275,7 @@ Fine record:
      - as in the lock record
    * - 34:27
      - timing
-     - fractional timing, signed, units of 1/128 sample
+     - signed timing estimate 128 (El - Ee) / (El + Ee), -128 to 127
    * - 26:15
      - frequency
      - signed angle over 32 samples, units of 2 pi/4096
@@ -284,15 +295,20 @@ them so until ``cfg_ack`` rises. The block raises ``cfg_ack`` at the first
 rising edge of ``ctl_clk`` at which it samples ``cfg_req`` high, and loads
 ``cfg_rdata`` at the same edge for a read. The requester then drops
 ``cfg_req``, and the block drops ``cfg_ack`` at the first edge at which it
-samples ``cfg_req`` low. ``cfg_rdata`` is 0 while ``cfg_ack`` is low and
-after a write. A write takes effect at the edge at which ``cfg_ack`` rises,
-so a read that follows returns the written value. Accesses are serial, so
-two of them never meet.
+samples ``cfg_req`` low. The next request must wait until ``cfg_ack`` is
+low, because a ``cfg_req`` that rises again before the block has sampled it
+low is not seen as a new access. ``cfg_rdata`` is 0 while ``cfg_ack`` is
+low and after a write. A write takes effect at the edge at which ``cfg_ack``
+rises, so a read that follows returns the written value. Accesses are
+serial, so two of them never meet.
 
 After ``ctl_rst_n`` rises, the port samples ``cfg_req`` from the seventh
 rising edge of ``ctl_clk`` on: two edges for the reset synchronizer and four
 for the domain's start-up count. A request raised in the first cycle after
-the reset is acknowledged at the seventh edge.
+the reset is acknowledged at the seventh edge. A ``ctl_rst_n`` during an
+access drops ``cfg_ack`` at once, and a ``cfg_req`` that is still high when
+the reset ends is served again at the seventh edge, as a new access on the
+reset registers.
 
 Registers
 ---------
@@ -359,17 +375,18 @@ Bits not listed read 0. Reset values apply after ``ctl_rst_n``.
      - 0
      - [5:0] search number, [8] search running or draining, [9] commit waiting in the ``clk`` domain,
        [10] mbist_done, [11] mbist_fail, [BRANCHES+19:16] BIST fail per macro, buffers of branches 0 to
-       ``BRANCHES``-1 first, then history macros 0 to 3 (bits 25:16 at 6 branches), valid while mbist_done is high
+       ``BRANCHES``-1 first, then history macros 0 to 3 (bits 25:16 at 6 branches), valid while bit 10 is 1
+       and 0 otherwise
    * - 0x11
      - LOCKS
      - RO
      - 0
-     - [15:0] lock records made, modulo 2^16
+     - [15:0] lock records made, dropped and discarded ones included
    * - 0x12
      - FINES
      - RO
      - 0
-     - [15:0] fine records made
+     - [15:0] fine records made, dropped and discarded ones included
    * - 0x13
      - FINE_BUSY
      - RO
@@ -392,9 +409,13 @@ the last. Values of W or S outside their ranges give undefined results.
 COMMIT_BUSY is 1 from the commit write until the four-phase transfer of the
 committed set to the ``clk`` domain has returned to rest, and also while a
 reload after a ``clk`` reset is in flight or waits for the ``clk`` domain to
-leave reset. A commit written then is ignored. Once COMMIT_BUSY reads 0 after
-a commit, the ``clk`` domain holds the committed set as its waiting set or
-has already made it active. CLK_READY is a synchronized copy of the ``clk``
+leave reset. A commit written then is ignored. The reload request is raised
+at the one edge at which CLK_READY and COMMIT_BUSY both read 0 (at power-up,
+the first edge at which the port serves an access). A commit written at that
+edge is taken, because COMMIT_BUSY still reads 0. It loads the committed set
+at the same edge, so the reload carries it, and a second transfer of the same
+set follows. Once COMMIT_BUSY reads 0 after a commit, the ``clk`` domain
+holds the committed set as its waiting set or has already made it active. CLK_READY is a synchronized copy of the ``clk``
 domain's ready flag. Both are live.
 
 Registers 0x10 to 0x15 are a snapshot of ``clk`` domain state that the
@@ -405,7 +426,11 @@ of a refresh returns the value before it, and two reads in turn may come from
 different snapshots. While the ``clk`` domain is in reset the snapshot keeps
 its last value. After a ``ctl_clk`` reset the six registers read 0 until the
 first refresh. The counters count from the last ``clk`` reset and wrap
-modulo 2^16.
+modulo 2^16. LOCKS and FINES step at the ``clk`` edge after the one at
+which the record reaches the link (presented, queued or dropped), and
+LOCK_DROPS and FINE_DROPS two edges after the one at which the record found
+its queue full, so a snapshot can lag a record already seen on
+``rec_data``.
 
 Configuration commit
 --------------------
@@ -425,9 +450,14 @@ it started.
   COMMIT_BUSY as 0 before every commit.
 - A register write during a transfer changes the registers only; the set in
   flight is unchanged.
-- A commit that arrives during a search waits; a second arrival replaces the
-  first. A commit arrives in the cycle in which the waiting set is loaded; an
-  accepted ``acq_req`` edge in that cycle or later applies it.
+- A commit that arrives during a search waits, and a second arrival replaces
+  the first. A commit arrives at the ``clk`` edge at which the waiting set is
+  loaded. An accepted ``acq_req`` edge first sampled at that edge or later
+  applies it and starts on it. An edge sampled one edge earlier starts the
+  search on the old set, and the commit then waits for the end of that
+  search or the next restart.
+- A commit that arrives while the engine is idle, also during a memory test,
+  is made active at the next ``clk`` edge.
 - The commit write loads the committed set at once and starts the transfer at
   the next ``ctl_clk`` edge. A ``ctl_clk`` reset that begins between those two
   edges leaves the committed set with the new values but sends nothing, and
@@ -493,17 +523,22 @@ lost.
 which ``mbist_en`` is first sampled high: 5,120 March accesses and 13 cycles
 to hand the macros over and back. It falls at the first edge after the one
 at which ``mbist_en`` is first sampled low. The ENGINE fail bits reach the
-register port through the snapshot, so they are read while ``mbist_done`` is
-high, with ``ctl_clk`` running.
+register port through the snapshot some ``ctl_clk`` cycles after
+``mbist_done`` rises, so they are taken from an ENGINE read whose bit 10 is
+1, made while ``mbist_done`` is high and with ``ctl_clk`` running.
 
 A fall of ``mbist_en`` before ``mbist_done`` aborts the test, and
 ``mbist_done`` stays 0. The controller hands the macros back to the search
-at the seventh edge after the one at which the fall is sampled. A rising
-edge of ``acq_req`` sampled at the same edge as that fall starts a search
-whose first buffer write (samples 0 and 1) is blocked, so the fine record of
-a detection at position 0 of that search is undefined. An edge one cycle later, or any
-edge after a complete test, starts a normal search. A new rise of
-``mbist_en`` after an abort starts the test from the beginning.
+at the seventh edge after the one at which the fall is sampled, or at the
+5,133rd edge after the one at which ``mbist_en`` was first sampled high if
+that comes first (a fall in the last six cycles of the test). A rising edge
+of ``acq_req`` sampled at the same edge as a fall that is handed back at the
+seventh edge starts a search whose first buffer write (samples 0 and 1) is
+blocked. The buffer word of those samples then holds test data, so the fine
+record of a detection at offset 0 of slot 0 in frame 0 of that search is
+undefined. An edge one cycle later, or any edge after a complete test,
+starts a normal search. A new rise of ``mbist_en`` after an abort starts the
+test from the beginning.
 
 Requests that meet
 ------------------
@@ -517,8 +552,14 @@ Requests that meet
      - serial on the port; a commit copies the registers as written before it
    * - commit while COMMIT_BUSY
      - the commit is ignored
-   * - commit arrival and ``acq_req`` edge in one cycle
-     - the new set is applied, then the search starts on it
+   * - commit arrival and ``acq_req`` edge
+     - an edge first sampled at the arrival edge or later starts on the new set;
+       one sampled an edge earlier starts on the old set, and the commit waits
+   * - commit at the edge at which a reload request is raised
+     - taken, since CLK_READY and COMMIT_BUSY both still read 0; the reload
+       carries it
+   * - commit during a memory test
+     - made active at the ``clk`` edge after it arrives, because the engine is idle
    * - commit and ``ctl_rst_n``
      - a transfer in flight completes with its set; registers return to reset values
    * - commit and ``rst_n``
@@ -527,21 +568,33 @@ Requests that meet
      - the presented record stays until taken; queued records of the old search are dropped
    * - ``acq_req`` edge during the drain
      - a restart
+   * - ``acq_req`` edge while idle with records still queued
+     - the queued records are kept and leave before those of the new search
    * - ``mbist_en`` rise during a search
      - the search stops; records already queued still leave
    * - ``acq_req`` edge while ``mbist_en`` is high, or at the edge of its rise
      - ignored
    * - ``acq_req`` edge at the edge at which a fall of ``mbist_en`` aborts a test
-     - the search starts, but its first buffer write is blocked (see "Memory BIST");
-       an edge one cycle later is unaffected
+     - the search starts, but its first buffer write is blocked unless the fall
+       came in the last six cycles of the test (see "Memory BIST"); an edge one
+       cycle later is unaffected
    * - ``acq_req`` edge at the fall of ``mbist_en`` after ``mbist_done``
      - the search starts normally
    * - ``rst_n`` during a memory test
      - the test is aborted, and starts again if ``mbist_en`` is high when the reset ends
    * - ``ctl_rst_n`` between a commit write and the next ``ctl_clk`` edge
      - the committed set holds the new values, nothing is sent, and COMMIT_BUSY reads 0
+   * - ``ctl_rst_n`` during a register access
+     - ``cfg_ack`` falls at once; a ``cfg_req`` still high at the end of the reset is
+       served again at the seventh edge
    * - read of registers 0x10 to 0x15 at the edge of a snapshot refresh
      - the value before the refresh; each register read comes from one snapshot
+   * - status read and a record on the link
+     - the counters step one or two ``clk`` edges after the record, so the read may
+       not count it yet
+   * - ENGINE read and the rise of ``mbist_done``
+     - the read may come from a snapshot before the rise; its fail bits are valid
+       only where bit 10 reads 1
    * - lock and fine record ready in one cycle
      - the lock record is presented first; the order between the two kinds is free
    * - ``rec_ready`` low with a queue full

@@ -159,6 +159,26 @@ named is the one the figure was read with.
      - 0 router markers, 0 antenna violations; sign-off drc clean
      - 1,307,106 um2, 60.0%
      - ``eco_1_routed_repair.rst``
+   * - c1
+     - run base's placement, clock tree and global route scripts just before 6ae2573
+     - clock tree, global route with the long-net step
+     - -0.139 (flow SDC, global routes)
+     - not read
+     - +0.041
+     - 0
+     - not routed
+     - not read
+     - ``cts_4_columns_and_gates.rst``, ``eco_2_long_nets.rst``
+   * - ebase_eco
+     - ``make eco`` of 6ae2573 on run base (4 threads)
+     - ECO on its own extraction, GDS; sign-off ``electrical``, ``slack``, ``clocks``
+     - +0.040 (func, sign-off)
+     - 0
+     - +0.044
+     - not run (incremental)
+     - sign-off drc not run
+     - not read
+     - ``eco_2_long_nets.rst``, ``cts_4_columns_and_gates.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size
 and floorplan". The checks that the project writes were each run once on a

@@ -133,22 +133,26 @@ Open:
 It prints `ci: N passed, N failed` last. The flow stages are also targets of
 their own: `make synth`, `floorplan`, `place`, `cts`, `route` and `gds`.
 
-`make signoff` runs the flow to GDS and then, through `tools/checks.sh
-signoff`, the whole `signoff run` (every check, mode and corner), the
-four-state check, the scan shift simulation through all 16 chains
-(`tests/scan/run.sh`), the clock script at both corners (`make clock`), the
-SRAM interface script at both corners (`make macro`), the floorplan check
-and the hand-off views (`make views`: GDS, LEF, Liberty at the slow, typical
-and fast corners, netlist, SPEF and the mode SDCs in `build/views`). Every
-step runs even when an earlier one fails, and it prints `signoff: N passed,
-N failed` last. `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`.
-`FLOW_VARIANT` selects another build folder.
+`make signoff` runs the flow to GDS, the ECO stage on its routed database
+(`make eco`, into the variant `base_eco`) and then, through `tools/checks.sh
+signoff` on the ECO's result, the whole `signoff run` (every check, mode and
+corner), the four-state check, the scan shift simulation through all 16
+chains (`tests/scan/run.sh`), the memory BIST of each macro on the final
+netlist (`tests/mbist/run.sh`), the clock script at both corners (`make
+clock`), the SRAM interface script at both corners (`make macro`), the
+floorplan check, the hand-off views (`make views`: GDS, LEF with antenna data
+on its pins, Liberty at the slow, typical and fast corners from each corner's
+own parasitics, netlist, SPEF per corner and the mode SDCs in `build/views`)
+and the port timing of the views in a chip top of one instance (`make
+port-timing`). Every step runs even when an earlier one fails, and it prints
+`signoff: N passed, N failed` last. `SIGNOFF_RECORD=1` records the figures
+in `runs/signoff.csv`. `FLOW_VARIANT` selects another build folder.
 
-`make eco` repairs the routed database of `FLOW_VARIANT` (slew, capacitance,
-fanout, setup and hold) into the variant `FLOW_VARIANT_eco` and finishes it
-to GDS (`flow/eco.tcl`). `make signoff-eco` runs it against sign-off's own
-parasitics of the last sign-off run and then the whole of `tools/checks.sh
-signoff` on the result.
+`make eco` repairs the routed database of `FLOW_VARIANT` (the gated clock
+branches, nets still over a slew or capacitance limit, fanout, setup and
+hold) on its own extraction at the slow and fast corners (`make
+parasitics`) into the variant `FLOW_VARIANT_eco`, and finishes it to GDS
+(`flow/eco.tcl`).
 
 Build products go to `build/`, which may be a link to a larger disk.
 
@@ -166,5 +170,7 @@ Build products go to `build/`, which may be a link to a larger disk.
 - `doc/plan.rst`: the specification, with the signal processing, sizes,
   floorplan, clocking, budgets and power grid
 - `doc/interface.rst`: ports, registers, records and protocols
+- `doc/integration.rst`: integration notes for the chip (outline, pins,
+  supply and taps, clocks, port budgets and timing, modes, scan, views)
 - `doc/design_review.rst`: the review findings and what covers them
 - `runs/`: the run table and a record of each run that decided something
