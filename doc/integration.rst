@@ -10,14 +10,12 @@ The behaviour at the ports is specified in the interface note (Griffon-BRE
 interface). These notes give what the chip needs to place, feed, clock and
 time the block.
 
-The block is not signed off. Sign-off of run base_eco ends OPEN, because
-six internal pins miss the slew limit and two the capacitance limit at the
-slow corner. Every other check passes. Run base_eco is the ECO of run base on
-its routed database, and its views are the ones described here. Every figure
-in these notes is from run base_eco. The figures stand in two tables, the one
-below and the port timing under "Port budgets and timing", so that the
-closing run can replace them, and the text derives only a few numbers from
-them.
+The block is signed off. Run release was made by ``make signoff`` from a
+clean checkout of commit 0d0f130, and its release sign-off
+(``signoff run --release``) passes with nothing open. Its views are the ones
+described here, and every figure in these notes is from run release. The
+figures stand in two tables, the one below and the port timing under "Port
+budgets and timing", and the text derives only a few numbers from them.
 
 Figures
 -------
@@ -26,7 +24,7 @@ Figures
    :header-rows: 1
 
    * - figure
-     - run base_eco
+     - run release
      - read from
    * - outline (die)
      - 3,764.16 x 960.12 um, 3.614 mm2
@@ -35,43 +33,45 @@ Figures
      - (10.08, 11.34) to (3,754.08, 948.78) um, 3,744 x 937.44 um
      - abstract and floorplan
    * - cells, cell area, utilization
-     - 81,450 placed cells, 1.307 mm2, 60.0% of the core
+     - 81,435 placed cells, 1.308 mm2, 60.0% of the core
      - sign-off ``placement``
    * - worst setup slack, slow corner, every mode
-     - +0.041 ns
+     - +0.049 ns (``func`` and ``mbist``, from ``A_DOUT[47]`` of branch 2's
+       buffer to its capture register)
      - sign-off ``slack``
    * - worst hold slack, every corner and mode
-     - +0.044 ns (fast corner)
+     - +0.022 ns (fast corner, from the fine estimator's read stage to a
+       scan input of the fine record queue)
      - sign-off ``slack``
    * - power on the power virus, typical corner (1.2 V, 25 C)
-     - 144.0 mW, of which 50.3 mW clock and 12.7 mW SRAM macros
+     - 143.9 mW, of which 50.2 mW clock and 12.7 mW SRAM macros
      - sign-off ``power``, bench run ``workload``
    * - static IR drop, VDD, at the virus power
-     - 1.565% (18.8 mV) at (3,085.2, 559.4) um, limit 1.6% (19.2 mV)
+     - 1.5625% (18.8 mV) at (3,116.4, 559.9) um, limit 1.6% (19.2 mV)
      - sign-off ``ir``
    * - static IR drop, VSS, at the virus power
-     - 1.403% (16.8 mV) at (2,952.7, 767.0) um, limit 1.6%
+     - 1.397% (16.8 mV) at (2,928.2, 767.7) um, limit 1.6%
      - sign-off ``ir``
    * - ``clk`` insertion delay, slow and fast
-     - 1.780 to 2.355 ns, and 0.873 to 1.151 ns, over 8,656 registers
+     - 1.858 to 2.257 ns, and 0.866 to 1.070 ns, over 8,656 registers
      - ``make clock``
    * - ``clk`` skew, slow and fast, SRAM clock pins included
-     - 0.575 ns and 0.279 ns (limit 0.6 ns)
+     - 0.400 ns and 0.204 ns (limit 0.6 ns)
      - ``make clock``
    * - ``clk`` mean arrival over all registers, slow and fast
-     - 2.078 ns and 0.952 ns
+     - 2.107 ns and 0.968 ns
      - ``make clock``
    * - ``clk`` mean arrival that the port budgets count from, slow, typical and fast
-     - 2.130, 1.357 and 0.928 ns
+     - 2.160, 1.378 and 0.943 ns
      - sign-off ``clocks``
    * - ``clk`` port registers from that mean, slow
-     - 0.131 ns at most (``mbist_done``)
+     - 0.128 ns at most (a capture register of history memory 2)
      - sign-off ``clocks``
    * - ``ctl_clk`` insertion delay, slow and fast
-     - 0.656 to 0.702 ns, and 0.282 to 0.334 ns
+     - 0.657 to 0.689 ns, and 0.286 to 0.322 ns
      - ``make clock``
    * - ``ctl_clk`` mean arrival that the port budgets count from, slow, typical and fast
-     - 0.701, 0.448 and 0.304 ns
+     - 0.692, 0.441 and 0.298 ns
      - sign-off ``clocks``
    * - scan chains
      - 16, of 578, 577 (chains 1 to 14) and 483 (chain 15) flops
@@ -83,8 +83,9 @@ Figures
      - 14 cycles
      - bench run ``workload``
    * - slew and capacitance, slow corner
-     - 6 pins over the slew limit, 2 over the capacitance limit
-     - sign-off ``electrical`` (open)
+     - none over the limits, worst slew 0.504 ns against 0.595 ns (at
+       ``A_BIST_ADDR[3]`` of branch 3's buffer)
+     - sign-off ``electrical``
 
 Outline and pins
 ----------------
@@ -101,7 +102,7 @@ x = 1,882.08 um. The samples lie just west of it. The 67 record and request
 pins lie in the channel between the two middle history memories. No pin is
 on the east edge.
 
-The table below is generated from the abstract of run base_eco by
+The table below is generated from the abstract of run release by
 ``python3 tools/port_table.py build/views/griffon_bre.lef
 doc/integration_ports.rst``. Positions are the centres of the pin shapes.
 
@@ -165,7 +166,7 @@ the drop inside the block, and we have not analysed such a feed. To repeat
 the analysis for the chip's own landings, they replace the power sources in
 the sign-off configuration.
 
-At the virus power each rail carries about 120 mA (144 mW at 1.2 V), on
+At the virus power each rail carries about 120 mA (143.9 mW at 1.2 V), on
 average a fifth of it through each tap. The split between the taps was not
 measured.
 
@@ -176,9 +177,9 @@ The specification allows 2% per rail at 1.25 times the virus power, and the
 block was signed off against all of it, as 1.6% at the virus power measured
 from ideal sources at its taps. The drop in the chip's trunks and TopVia2
 landings up to the taps adds to the block's drop and is the chip's to
-budget. At 1.25 times the virus power the block's own drop is 1.96% on VDD
-(23.5 mV) and 1.75% on VSS (21.0 mV). If the chip holds each rail to 2% from
-its pads, 0.5 mV is left on VDD for the trunks. The chip must then budget
+budget. At 1.25 times the virus power the block's own drop is 1.95% on VDD
+(23.4 mV) and 1.75% on VSS (21.0 mV). If the chip holds each rail to 2% from
+its pads, 0.6 mV is left on VDD for the trunks. The chip must then budget
 the trunks from a larger allowance, or the block's share must be cut, which
 needs a change to the block's grid.
 
@@ -216,23 +217,25 @@ Clocks
 
 ``clk`` (137 MHz) enters on Metal4 at the middle of the north edge and
 ``ctl_clk`` (50 MHz, asynchronous to ``clk``) on Metal3 on the west edge at
-y = 916.02 um. The ``clk`` tree has 2,070 buffers in 8 to 15 levels and
-reaches 8,666 sinks. The ten SRAM clock pins are among them, and all ten
-arrive on the early side of the mean at both corners. The insertion delay,
-skew and mean arrivals are in the figures. The specification allows 3.0 ns
-of insertion delay and 0.6 ns of skew at every corner.
+y = 916.02 um. The ``clk`` tree has 2,075 buffers in 9 to 15 levels and
+reaches 8,666 sinks. The ten SRAM clock pins are among them. All ten arrive
+on the early side of the register mean at slow, and nine at fast, where the
+clock pin of branch 0's buffer arrives at the mean (0.968 ns). The insertion
+delay, skew and mean arrivals are in the figures. The specification allows
+3.0 ns of insertion delay and 0.6 ns of skew at every corner.
 
 The port budgets count from the mean clock arrival at the block's registers,
 because the chip balances the neighbours' clocks to it. The chip therefore
 brings the clock of each neighbour that exchanges data with the block to
-its registers at the block's clock pin arrival plus that mean, as sign-off
-measures it (see the figures), and the registers on the block's port paths
-lie close to it. The ``make clock`` means, over all registers and midway
+its registers at the block's clock pin arrival plus that mean, and the
+registers on the block's port paths lie close to it. A top timed from the
+views counts from the means written beside them, which are lower than
+sign-off's means in the figures (see "Port budgets and timing"). The ``make clock`` means, over all registers and midway
 between early and late, differ from sign-off's by a few tens of
 picoseconds.
 
-The Liberty views also carry clock tree path arcs on ``clk``, from 1.564 to
-2.217 ns at slow and from 0.801 to 1.109 ns at fast.
+The Liberty views also carry clock tree path arcs on ``clk``, from 1.680 to
+2.149 ns at slow and from 0.776 to 1.004 ns at fast.
 
 Port budgets and timing
 -----------------------
@@ -284,7 +287,7 @@ held to 7.299 ns. Case analysis holds ``test_mode``, ``scan_en`` and
 1 in ``mbist``), so sign-off times none of their changes. Their budgets hold
 in the flow's SDC, which leaves them free, and the views carry their arcs.
 
-The table below is the port timing of the Liberty views of run base_eco,
+The table below is the port timing of the Liberty views of run release,
 read as a chip top reads them by ``make port-timing PORT_TIMING_CORNER=slow``
 and ``fast`` (``tools/port_timing.tcl``). The script writes a top of one
 ``griffon_bre`` instance, reads the platform's technology and cell LEF, the
@@ -292,16 +295,23 @@ abstract and one corner's Liberty view, links, creates the clocks at the top
 and reads every arc of the view. Each row is the worst bit of its bus. The
 arcs are setup and hold for inputs, and the largest and smallest
 clock-to-output for outputs, all from the block's clock pin. The margins
-count from the mean arrivals in the figures (sign-off's), with the SDC's
-uncertainty taken off and no derate. A late margin is the room left against
-the maximum budget, an early margin the room against the minimum budget.
+count from the mean arrivals that ``make views`` writes beside each view,
+with the SDC's uncertainty taken off and no derate. Those means are 1.925 ns
+(``clk``) and 0.555 ns (``ctl_clk``) at slow, and 0.873 and 0.256 ns at fast,
+below sign-off's means in the figures by 0.235 and 0.137 ns at slow and by
+0.070 and 0.042 ns at fast. The views are written without a driving cell on
+the clock ports, because the chip drives them from its own tree, and without
+derates, while sign-off's means count the SDC's ``sg13g2_buf_4`` on each
+clock port and the 5% late derate. The share of each in the difference was
+not measured. A late margin is the room left against the maximum budget,
+an early margin the room against the minimum budget.
 
-.. list-table:: Port timing of the views, ``func`` and ``mbist`` budgets, run base_eco
+.. list-table:: Port timing of the views, ``func`` and ``mbist`` budgets, run release
    :header-rows: 1
 
    * - port
      - clock
-     - pin (fF)
+     - pin, slow / fast (fF)
      - budget (ns)
      - slow, setup / hold or clock to output max / min (ns)
      - slow margin, late / early (ns)
@@ -309,212 +319,212 @@ the maximum budget, an early margin the room against the minimum budget.
      - fast margin, late / early (ns)
    * - ``smp_i[7:0]``
      - ``clk``
-     - 115.3
+     - 135.8 / 107.5
      - in 2.9 / 0.0
-     - -0.369 / 1.349
-     - 2.418 / 0.731
-     - -0.225 / 0.653
-     - 3.476 / 0.225
+     - -0.550 / 1.361
+     - 2.804 / 0.514
+     - -0.310 / 0.647
+     - 3.616 / 0.176
    * - ``smp_q[7:0]``
      - ``clk``
-     - 98.1
+     - 115.7 / 91.7
      - in 2.9 / 0.0
-     - -0.433 / 1.131
-     - 2.482 / 0.949
-     - -0.251 / 0.578
-     - 3.502 / 0.300
+     - -0.510 / 1.198
+     - 2.764 / 0.677
+     - -0.315 / 0.601
+     - 3.621 / 0.222
    * - ``acq_req``
      - ``clk``
-     - 10.2
+     - 11.1 / 9.2
      - in 2.9 / 0.0
-     - -0.489 / 0.599
-     - 2.538 / 1.481
-     - -0.303 / 0.345
-     - 3.554 / 0.533
+     - -0.434 / 0.545
+     - 2.688 / 1.330
+     - -0.286 / 0.328
+     - 3.592 / 0.495
    * - ``rec_ready``
      - ``clk``
-     - 28.6
+     - 32.7 / 26.6
      - in 2.9 / 0.0
-     - 1.534 / 0.906
-     - 0.515 / 1.174
-     - 0.531 / 0.463
-     - 2.720 / 0.415
+     - 1.676 / 0.929
+     - 0.578 / 0.946
+     - 0.459 / 0.481
+     - 2.847 / 0.342
    * - ``mbist_en``
      - ``clk``
-     - 371.5
+     - 342.6 / 270.1
      - in 2.9 / 0.0, held
-     - -1.101 / 1.211
-     - 3.150 / 0.869
-     - -0.448 / 0.490
-     - 3.699 / 0.388
+     - -1.127 / 1.236
+     - 3.381 / 0.639
+     - -0.478 / 0.519
+     - 3.784 / 0.304
    * - ``rec_valid``
      - ``clk``
-     - 47.0
+     - 54.5 / 42.8
      - out 3.3 / 0.0
-     - 2.939 / 2.856
-     - 2.970 / 0.676
-     - 1.298 / 1.263
-     - 3.409 / 0.285
+     - 3.018 / 2.929
+     - 2.686 / 0.954
+     - 1.252 / 1.220
+     - 3.400 / 0.297
    * - ``rec_data[63:0]``
      - ``clk``
-     - 85.9
+     - 92.9 / 73.0
      - out 3.3 / 0.0
-     - 3.179 / 2.669
-     - 2.730 / 0.489
-     - 1.410 / 1.198
-     - 3.297 / 0.220
+     - 3.490 / 2.744
+     - 2.214 / 0.769
+     - 1.456 / 1.167
+     - 3.196 / 0.244
    * - ``mbist_done``
      - ``clk``
-     - 13.4
+     - 13.3 / 10.4
      - out 3.3 / 0.0
-     - 3.919 / 3.735
-     - 1.990 / 1.555
-     - 1.817 / 1.748
-     - 2.890 / 0.770
+     - 4.170 / 3.960
+     - 1.534 / 1.985
+     - 1.766 / 1.703
+     - 2.886 / 0.780
    * - ``mbist_fail``
      - ``clk``
-     - 10.0
+     - 12.6 / 9.9
      - out 3.3 / 0.0
-     - 3.731 / 3.565
-     - 2.178 / 1.385
-     - 1.716 / 1.654
-     - 2.991 / 0.676
+     - 3.956 / 3.766
+     - 1.748 / 1.791
+     - 1.646 / 1.587
+     - 3.006 / 0.664
    * - ``cfg_req``
      - ``ctl_clk``
-     - 12.5
+     - 14.1 / 11.9
      - in 11.0 / 0.0
-     - 4.543 / 0.018
-     - 3.536 / 0.633
-     - 1.804 / 0.056
-     - 6.672 / 0.198
+     - 4.873 / 0.009
+     - 3.352 / 0.496
+     - 1.745 / 0.044
+     - 6.779 / 0.162
    * - ``cfg_we``
      - ``ctl_clk``
-     - 11.2
+     - 10.2 / 8.8
      - in 11.0 / 0.0
-     - 4.222 / -0.473
-     - 3.857 / 1.124
-     - 1.670 / -0.148
-     - 6.806 / 0.402
+     - 4.544 / -0.567
+     - 3.681 / 1.072
+     - 1.617 / -0.169
+     - 6.907 / 0.375
    * - ``cfg_addr[7:0]``
      - ``ctl_clk``
-     - 9.2
+     - 12.7 / 10.8
      - in 11.0 / 0.0
-     - 5.251 / -0.658
-     - 2.828 / 1.309
-     - 2.094 / -0.232
-     - 6.382 / 0.486
+     - 5.590 / -0.687
+     - 2.635 / 1.192
+     - 2.012 / -0.228
+     - 6.512 / 0.434
    * - ``cfg_wdata[31:0]``
      - ``ctl_clk``
-     - 16.0
+     - 18.5 / 15.3
      - in 11.0 / 0.0
-     - 4.318 / 0.009
-     - 3.761 / 0.642
-     - 1.705 / 0.055
-     - 6.771 / 0.199
+     - 4.629 / 0.089
+     - 3.596 / 0.416
+     - 1.643 / 0.061
+     - 6.881 / 0.145
    * - ``cfg_ack``
      - ``ctl_clk``
-     - 7.2
+     - 7.8 / 6.1
      - out 11.0 / 0.0
-     - 1.188 / 1.168
-     - 8.293 / 0.417
-     - 0.544 / 0.535
-     - 8.540 / 0.181
+     - 1.251 / 1.224
+     - 8.084 / 0.619
+     - 0.546 / 0.536
+     - 8.490 / 0.230
    * - ``cfg_rdata[31:0]``
      - ``ctl_clk``
-     - 14.5
+     - 16.5 / 12.9
      - out 11.0 / 0.0
-     - 1.250 / 1.030
-     - 8.231 / 0.279
-     - 0.566 / 0.445
-     - 8.518 / 0.091
+     - 1.321 / 1.096
+     - 8.014 / 0.491
+     - 0.559 / 0.466
+     - 8.477 / 0.160
    * - ``test_mode``
      - ``clk``
-     - 19.6
+     - 22.4 / 18.9
      - in 2.9 / 0.0, held
-     - 1.342 / 0.527
-     - 0.707 / 1.553
-     - 0.533 / 0.327
-     - 2.718 / 0.551
+     - 1.619 / 0.274
+     - 0.635 / 1.601
+     - 0.520 / 0.269
+     - 2.786 / 0.554
    * - ``scan_en``
      - ``clk``
-     - 10.7
+     - 20.0 / 21.6
      - in 2.9 / 0.0, held
-     - 1.647 / 0.912
-     - 0.402 / 1.168
-     - 0.634 / 0.422
-     - 2.617 / 0.456
+     - 1.690 / 0.544
+     - 0.564 / 1.331
+     - 0.600 / 0.343
+     - 2.706 / 0.480
    * - ``scan_in[14:0]``
      - ``clk``
-     - 490.2
+     - 480.5 / 378.5
      - in 2.9 / 0.0
-     - -0.093 / 1.342
-     - 2.142 / 0.738
-     - -0.136 / 0.580
-     - 3.387 / 0.298
+     - -0.048 / 1.376
+     - 2.302 / 0.499
+     - -0.172 / 0.596
+     - 3.478 / 0.227
    * - ``scan_out[14:0]``
      - ``clk``
-     - 585.7
+     - 664.5 / 522.1
      - out 3.3 / 0.0
-     - 4.231 / 2.701
-     - 1.678 / 0.521
-     - 2.063 / 1.232
-     - 2.644 / 0.254
+     - 4.610 / 2.753
+     - 1.094 / 0.778
+     - 1.879 / 1.175
+     - 2.773 / 0.252
    * - ``scan_in[15]``
      - ``ctl_clk``
-     - 6.0
+     - 6.4 / 5.6
      - in 2.9 / 0.0
-     - 0.479 / -0.349
-     - 15.700 / 1.000
-     - 0.143 / -0.104
-     - 16.433 / 0.358
+     - 0.489 / -0.361
+     - 15.836 / 0.866
+     - 0.157 / -0.118
+     - 16.467 / 0.324
    * - ``scan_out[15]``
      - ``ctl_clk``
-     - 14.6
+     - 14.6 / 11.5
      - out 3.3 / 0.0
-     - 1.229 / 1.203
-     - 15.952 / 0.452
-     - 0.544 / 0.531
-     - 16.240 / 0.177
+     - 1.314 / 1.280
+     - 15.721 / 0.675
+     - 0.554 / 0.541
+     - 16.182 / 0.235
    * - ``rst_n``
      - ``clk``
-     - 14.8
+     - 24.5 / 20.2
      - max delay 7.299
-     - 2.030 / none
+     - 2.498 / none
      - not a budget
-     - 0.757 / none
+     - 0.744 / none
      - not a budget
    * - ``ctl_rst_n``
      - ``ctl_clk``
-     - 10.6
+     - 14.7 / 12.3
      - max delay 7.299
-     - 1.254 / none
+     - 1.269 / none
      - not a budget
-     - 0.496 / none
+     - 0.460 / none
      - not a budget
 
 Every margin is positive. In ``shift`` the budgets are 12 ns of a 40 ns
-period. The late margins are then at least 21.8 ns at slow and 25.4 ns at
+period. The late margins are then at least 21.6 ns at slow and 25.5 ns at
 fast, and the early margins equal those above. ``test_mode`` and ``scan_en``
 also have arcs to ``ctl_clk``, for which the SDC sets no budget because they
 are static.
 
 Points to note when the chip times the block from these views:
 
-- The arcs hold neither the SDC's uncertainties nor its derates. We wrote the
-  slow view again from the same database without them, and every arc came
-  out the same, so the chip applies its own.
-- The views give some input pins a large capacitance (490 fF on
-  ``scan_in[14:0]``, 372 fF on ``mbist_en``, 115 fF on ``smp_i``), which the
+- The arcs hold neither the SDC's uncertainties nor its derates, so the chip
+  applies its own. We wrote the slow view of run base_eco again without them,
+  and every arc came out the same. This was not repeated on run release.
+- The views give some input pins a large capacitance at slow (481 fF on
+  ``scan_in[14:0]``, 343 fF on ``mbist_en``, 136 fF on ``smp_i``), which the
   chip's driver sees. Sign-off drove every input with ``sg13g2_buf_4``, so
   the chip's drivers need at least that strength.
-- OpenSTA adds an output pin's own capacitance in the view (up to 586 fF on
-  ``scan_out``, 86 fF on ``rec_data``) to the 10 fF load, and the figures
-  above include it. Timed at 10 fF alone, the same tables give clock to
-  output up to 0.33 ns earlier at slow and 0.13 ns earlier at fast on
-  ``rec_data`` (0.58 and 0.24 ns on ``scan_out``). Whether the tables
+- OpenSTA adds an output pin's own capacitance in the view (up to 665 fF on
+  ``scan_out``, 93 fF on ``rec_data`` at slow) to the 10 fF load, and the
+  figures above include it. Timed at 10 fF alone, the same tables give clock
+  to output up to 0.41 ns earlier at slow and 0.13 ns earlier at fast on
+  ``rec_data`` (0.85 and 0.27 ns on ``scan_out``). Whether the tables
   already hold the wire behind the pin was not examined, so for hold the
   earlier figure is the safe one. With it the smallest early margins at fast
-  are 0.082 ns on ``cfg_rdata``, 0.168 ns on ``rec_data`` and 0.153 ns on
+  are 0.152 ns on ``cfg_rdata``, 0.197 ns on ``rec_data`` and 0.180 ns on
   ``scan_out``, all still positive. We read these from the tables with a
   scratch script, which is not part of the project.
 - The views were written from the flow's single nominal extraction, and the
@@ -661,7 +671,7 @@ Views
 -----
 
 ``make views`` writes the views into ``build/views`` from the routed
-database. They are built, never committed. The views of run base_eco were
+database. They are built, never committed. The views of run release were
 made as follows.
 
 .. list-table::
@@ -678,7 +688,7 @@ made as follows.
      - ``write_abstract_lef -bloat_occupied_layers`` on the routed database:
        signal pins, the TopMetal1 straps as supply pins, one obstruction per
        layer; the antenna gate and diffusion areas of the cells behind each
-       signal pin are added to it (``make views`` from commit 0d0f130 on)
+       signal pin are added to it
    * - timing, slow, typical and fast
      - ``griffon_bre_slow.lib``, ``griffon_bre_typ.lib``,
        ``griffon_bre_fast.lib``
@@ -722,7 +732,7 @@ Estimates
 These figures rest on the SRAMs' abstract or typical-only models and are
 estimates:
 
-- The power (144.0 mW) and the static IR drop are computed at the typical
+- The power (143.9 mW) and the static IR drop are computed at the typical
   corner only. The SRAMs' power comes from the kit's scalar internal-power
   values per access, and the activity from a simulation without cell
   delays, so glitch power is left out.
@@ -738,17 +748,15 @@ Open and not checked
 
 Open:
 
-- 6 pins over the slew limit (worst 2.867 ns against 2.507 ns, in the fine
-  estimator's bank mux) and 2 over the capacitance limit (worst 442.7 fF
-  against 300 fF, at a capture register of branch 1's buffer) at the slow
-  corner
-- the views take one nominal extraction for every corner, not each corner's
-  own
-- the abstract carries no antenna data on its pins
+- the kit's extraction rules are nominal only, so the slow and fast
+  parasitics are the nominal extraction with its capacitance times 1.12 and
+  0.88, as sign-off reads them
 - the output pin capacitances in the timing views, which OpenSTA adds to the
   load (see "Port budgets and timing")
 - the handed-off SDCs depend on ``/opt/signoff/sdc.tcl``
-- the release run, from which these figures are to be taken again
+- ``mbist_en`` presents 342.6 fF at the slow corner in the views (270.1 fF
+  at fast), which is high for a pin that feeds one input buffer and an
+  antenna diode in the netlist. The cause was not looked into.
 
 Not checked:
 
@@ -756,7 +764,4 @@ Not checked:
 - scan capture (``test_mode`` 1, ``scan_en`` 0), which is no signed-off mode,
   and the changes of ``test_mode``, ``scan_en`` and ``mbist_en``, which every
   mode holds constant
-- a planted fault in each of the ten macros on the final netlist. The
-  gate-level runs plant faults in branch 2's buffer and history memory 1
-  only.
 - the port timing with the OCV derates applied to the views

@@ -1,5 +1,5 @@
 cts-4: clock skew, column crossings and gated branches (trials c1 and ebase_eco)
-===============================================================================
+================================================================================
 
 ``make clock`` read 0.404 ns of skew at the slow corner on run b6, 0.597 ns
 on run base and 0.575 ns on run base_eco, against 0.6 ns. Both ends of the

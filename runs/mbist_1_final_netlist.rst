@@ -147,6 +147,32 @@ The script was run on three inputs that it must reject, and each ended with
 - A netlist path that does not exist, which gave ``no netlist
   /nonexistent/6_final.v``.
 
+Run release
+-----------
+
+In run release (``signoff_2_closing.rst``) the list ran as the ``mbist``
+step of ``tools/checks.sh signoff`` on the final netlist (md5
+``84db91f047f5d70d040884de6de717de``, the same file as the one that the
+interrupted run of commit f6e7bee had written). Every run passed with the
+same bits as above:
+
+::
+
+   clean      mbist_fail 0   fail bits 0000000000 expected 0000000000  BIST 5134 cycles  run 9501 cycles  146 s  PASS
+   buffer0    mbist_fail 1   fail bits 0000000001 expected 0000000001  BIST 5134 cycles  run 10536 cycles  130 s  PASS
+   buffer1    mbist_fail 1   fail bits 0000000010 expected 0000000010  BIST 5134 cycles  run 10536 cycles  133 s  PASS
+   buffer2    mbist_fail 1   fail bits 0000000100 expected 0000000100  BIST 5134 cycles  run 10536 cycles  108 s  PASS
+   buffer3    mbist_fail 1   fail bits 0000001000 expected 0000001000  BIST 5134 cycles  run 10536 cycles  108 s  PASS
+   buffer4    mbist_fail 1   fail bits 0000010000 expected 0000010000  BIST 5134 cycles  run 10536 cycles  107 s  PASS
+   buffer5    mbist_fail 1   fail bits 0000100000 expected 0000100000  BIST 5134 cycles  run 10536 cycles  105 s  PASS
+   history0   mbist_fail 1   fail bits 0001000000 expected 0001000000  BIST 5134 cycles  run 10536 cycles  105 s  PASS
+   history1   mbist_fail 1   fail bits 0010000000 expected 0010000000  BIST 5134 cycles  run 10536 cycles  104 s  PASS
+   history2   mbist_fail 1   fail bits 0100000000 expected 0100000000  BIST 5134 cycles  run 10536 cycles  137 s  PASS
+   history3   mbist_fail 1   fail bits 1000000000 expected 1000000000  BIST 5134 cycles  run 10536 cycles  139 s  PASS
+   MBIST PASS
+
+The runs took 104 to 146 s each, while other runs of the machine went on beside them.
+
 Place in CI
 -----------
 

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run below is a flow run of the full design on this machine, 8 threads.
+Every run below is a flow run of the full design on this machine, on 8 threads
+unless its row says otherwise.
 Timing is at the slow corner (1.08 V, 125 C). Placement figures have ideal
 clocks and placement parasitics; cts figures have propagated clocks. The SDC
 named is the one the figure was read with.
@@ -179,6 +180,16 @@ named is the one the figure was read with.
      - sign-off drc not run
      - not read
      - ``eco_2_long_nets.rst``, ``cts_4_columns_and_gates.rst``
+   * - release
+     - 0d0f130, ``make signoff`` in a clean checkout (12 threads), and ``signoff run --release``
+     - whole flow to GDS, ECO stage, whole sign-off, own scripts
+     - +0.049 (func and mbist, sign-off)
+     - 0
+     - +0.022
+     - 0
+     - 0 router markers, 0 antenna violations; sign-off drc clean, the kit's extra rules included
+     - 1,307,890 um2, 60%
+     - ``signoff_2_closing.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size
 and floorplan". The checks that the project writes were each run once on a

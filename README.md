@@ -11,63 +11,46 @@ ten SRAM macros (six 256x48 sample buffers, four 256x64 history memories).
 
 ![Layout](runs/griffon_bre_routed.png)
 
-The picture is the routed database of run base_eco (its final DEF drawn by
+The picture is the routed database of run release (its final DEF drawn by
 `tools/layout_picture.py`): the six buffer columns, the history row on the
 south edge with the central channel for the record pins, and the Metal5
 wires (yellow) that cross the columns. `runs/griffon_bre_placed.png` shows
 the placement of run b6 (`make picture`).
 
-## Status
+## Release 1.0
 
-The design is **not signed off**: sign-off's last verdict is SIGNOFF
-OPEN, with the slew and capacitance limits still missed on a few nets.
+Release 1.0 is the design at commit 0d0f130. Its figures come from run
+release (`runs/signoff_2_closing.rst`): `SIGNOFF_RECORD=1 make signoff` in a
+clean checkout of 0d0f130 with an empty build folder, which built synthesis
+to GDS, ran the ECO stage and then the whole `signoff run` and the project's
+scripts. It printed SIGNOFF PASS for griffon_bre and `signoff: 11 passed, 0
+failed`. `signoff run signoff/griffon_bre.toml --release` on the same
+database also printed SIGNOFF PASS, with `signoff/pending` empty. The
+commits after 0d0f130 change only this README, the documents in `doc/` and
+the run records in `runs/`. The tag `v1.0` marks 0d0f130.
 
-Run base is `SIGNOFF_RECORD=1 make signoff` in a clean checkout of commit
-2accfa7: the flow from synthesis to GDS, the whole `signoff run` (every
-check, mode and corner) and the project's scripts
-(`runs/signoff_1_clean_checkout.rst`). Run base_eco is `make eco` on run
-base's routed database with sign-off's parasitics of run base (flow of
-commit ef68913), then the bridge conflicts of commit 2d608a6 mended on it,
-and the project's scripts again (`FLOW_VARIANT=base_eco tools/checks.sh
-signoff`, commit 04f3541; `runs/eco_1_routed_repair.rst`). In that first
-sign-off of base_eco, size, equiv and gatesim could not run, because the ECO
-variant lacked the synthesised netlist; with it copied (commit 4cea90a, which
-makes `make eco` copy it), the whole `signoff run ... -D variant=base_eco
---record` ran again, and its figures are in `runs/signoff.csv`. The bench
-figures come from the same runs.
-
-On run base_eco every check of `signoff run` passes except `electrical`,
-which stands in `signoff/pending` (verdict OPEN): lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
-parasitics, slack, clocks, sdc, constrained, exceptions and goals pass, and
-the project's scripts (four-state check, scan shift through 16 chains,
-clock and SRAM scripts at both corners, floorplan check, hand-off views)
-pass. Run base failed `drc` at the column bridges (105 markers, mended since),
-missed setup by 0.116 ns, and carried two stale rows in `signoff/pending`.
-
-| target | specification | measured | run |
+| target | specification | measured in run release | from |
 |---|---|---|---|
-| main clock, slow corner | 7.299 ns (137 MHz) | setup +0.041 ns in func and mbist; hold +0.044 ns (fast corner) | signoff `slack`, base_eco |
-| lock record latency | at most 15 cycles | 14 cycles | bench `workload` in signoff, base_eco |
-| throughput | at least 1.0 sample per cycle | 1.0 | bench `workload` in signoff, base_eco |
-| branches | 6 to 8 | 6 | first synthesis |
-| cells | about 32,000 (ceiling 64,000) | 64,226 synthesised (60,598 logic cells), 81,211 placed in run base | signoff `size` and `placement`, base |
-| outline | 4:1 | core 3,744 x 937.44 um (3.99:1) | placed-3 |
-| starting utilization | 52% | 51% at the floorplan, 57% after placement repair | base |
-| clock insertion delay | at most 3.0 ns | 2.355 ns slow, 1.151 ns fast (`make clock`, extracted) | base_eco |
-| clock skew | at most 0.6 ns | 0.575 ns slow, 0.279 ns fast, SRAM clock pins included and all ten early | base_eco |
-| port registers | within 300 ps of the mean arrival | 0.146 ns slow, 0.051 ns fast | base_eco |
-| SRAM interface | no hold miss at either corner | input hold +0.215 ns slow, +0.070 ns fast, 606 delay cells; read paths +0.106 ns or more (`make macro`) | base_eco |
-| utilization | | 60.0% of the core after routing, 1.307 mm2 of cells, 81,450 placed cells | signoff `placement`, base_eco |
+| main clock, every mode | 7.299 ns (137 MHz) | setup +0.049 ns (slow corner, func and mbist), hold +0.022 ns (fast corner) | signoff `slack` |
+| lock record latency | at most 15 cycles | 14 cycles | bench `workload` in signoff |
+| throughput | at least 1.0 sample per cycle | 1.0 | bench `workload` in signoff |
+| branches | 6 to 8 | 6 | RTL |
+| cells | about 32,000; the `size` check allows 96,000 (1.5 times its setting of 64,000) | 60,598 synthesised cells with buffers and ties aside (64,226 with them), 81,435 placed | signoff `size`, `placement` |
+| outline | 4:1, die at most 3,615,000 um2 | die 3,764.16 x 960.12 um (3,614,045 um2), core 3,744 x 937.44 um (3.99:1) | signoff `goals`, `placement` |
+| utilization | 52% at the start | 60% of the core after routing, macros included (2.106 mm2), 1.308 mm2 of standard cells | flow report, signoff `placement` |
+| clock insertion delay | at most 3.0 ns | 2.257 ns slow, 1.070 ns fast | `make clock` |
+| clock skew | at most 0.6 ns | 0.400 ns slow, 0.204 ns fast, SRAM clock pins included | `make clock` |
+| port registers | within 300 ps of the mean clock arrival | 0.117 ns slow, 0.073 ns fast | `make clock` |
+| SRAM interface | no hold miss at either corner | input hold +0.282 ns slow, +0.117 ns fast, 634 delay cells; read paths +0.114 ns or more at the slow corner | `make macro` |
+| port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port, from the mean clock arrival | met in every mode at the slow and fast corners on the Liberty views | `make port-timing` |
 | setup uncertainty, hold | 0.22 ns, 50 ps | in every mode's SDC | signoff `sdc` |
-| port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port | in every mode's SDC, at the mean clock arrival | signoff `sdc` |
-| coverage | 90% lines and branches | 99.6% lines, 99.2% branches | signoff `coverage`, base_eco |
-| mutants | 85% of 30, 70% of 20 | 90% and 80% | signoff `mutants`, base_eco |
-| power, power virus | | 144.0 mW (50.3 mW clock) | signoff `power`, base_eco |
-| static IR drop | 1.6% per rail at the virus power | 1.56% VDD, 1.40% VSS ([drop map](runs/ir_drop_after.png); 1.95% and 2.04% before, [map](runs/ir_drop_before.png)) | signoff `ir`, base_eco |
-| slew, capacitance, fanout | Liberty's limits | 6 slew and 2 capacitance pins over at the slow corner, fanout met | signoff `electrical`, base_eco |
-| DRC, LVS | clean | clean | signoff `drc`, `lvs`, base_eco |
+| slew, capacitance, fanout | Liberty's limits | none over (worst slew 0.504 ns against 0.595 ns at an SRAM BIST address pin) | signoff `electrical` |
+| power, power virus | | 143.9 mW (50.2 mW clock) | signoff `power` |
+| static IR drop | 1.6% per rail at the virus power, taps as the only sources | 1.56% VDD (18.8 mV), 1.40% VSS (16.8 mV) | signoff `ir` |
+| DRC, LVS, antenna | clean | clean, the kit's extra DRC rules included | signoff `drc`, `lvs`, `antenna` |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff `coverage` |
+| mutants | 85% of 30, 70% of 20 | 90% and 80% | signoff `mutants` |
+| memory BIST | every macro covered on the final netlist | a fault in each of the ten macros flagged by `mbist_fail` and its own status bit; the fault-free run passes | `tests/mbist/run.sh` |
 
 Closed:
 
@@ -79,45 +62,71 @@ Closed:
 - coverage and mutant bars on the RTL
 - the final netlist against the RTL (`rtl`) and against the synthesised one
   (`equiv`), clock-domain crossings, structure
-- floorplan, pins, power grid, scan chains, placement, clock tree, routing
-  and the ECO stage by the project's scripts, and a whole `make signoff`
-  from a clean checkout
-- setup and hold in every mode at every corner (run base_eco)
+- one `make signoff` from a clean checkout: synthesis to GDS, the ECO stage
+  on its own extraction, sign-off and the project's scripts
+- setup and hold in func, shift and mbist at every corner
+- slew, capacitance and fanout on the routed parasitics
+  (`runs/eco_2_long_nets.rst`)
+- clock skew, after the clock buffers that stood across a column from their
+  loads were moved and the gated branches balanced
+  (`runs/cts_4_columns_and_gates.rst`)
 - static IR drop on both rails with the five taps per rail as the only
-  sources, after the column bridges (`runs/ir_2_column_bridges.rst`)
-- LVS, routing, antenna, grid, macros, power, clocks, constraints
-- clock insertion delay, skew and SRAM clock pins (`make clock`), SRAM
-  input hold and read paths (`make macro`), the scan shift through all 16
-  chains (`tests/scan/run.sh`), the four-state reset check
-- the hand-off views (`make views`: GDS, LEF, Liberty at the slow, typical
-  and fast corners, netlist, SPEF and the mode SDCs)
+  sources (`runs/ir_2_column_bridges.rst`)
+- DRC, LVS, routing, antenna, grid, macros, power, clocks, constraints
+- SRAM input hold and read paths (`make macro`), the scan shift through all
+  16 chains (`tests/scan/run.sh`), the four-state reset check, the memory
+  BIST of every macro on the final netlist (`runs/mbist_1_final_netlist.rst`)
+- the hand-off views (`make views`) and their port timing in a chip top of
+  one instance (`make port-timing`), and the integration notes
+  (`doc/integration.rst`)
 
 Open:
 
-- slew and capacitance: 6 pins over the slew limit (worst 2.867 ns against
-  2.507 ns at an input of the fine estimator's bank mux) and 2 over the
-  capacitance limit (worst 442.7 fF against 300 fF at a capture register of
-  branch 1's buffer) at the slow corner, in `signoff/pending`. The ECO stage
-  estimates the nets that it touches from placement and leaves these as
-  they are (`runs/eco_1_routed_repair.rst`); a buffer inserted at each such
-  driver by name is not written yet
-- `make signoff-eco` has not run as one command: run base_eco ran its steps
-  by hand (`make eco` at commit ef68913, the bridge conflicts mended
-  afterwards with the script that `flow/eco.tcl` now sources, then the
-  sign-off), and the first sign-off of base_eco failed size, equiv and
-  gatesim because the ECO variant lacked the synthesised netlist, which
-  `make eco` now copies
-- the ECO has no sign-off configuration of its own with a `[frozen]` table
-- margins that are thin: IR drop on VDD is 18.8 mV against 19.2 mV, clock
-  skew at the slow corner 0.575 ns against 0.6 ns (0.597 ns in run base)
-- the views carry the flow's single nominal SPEF for every corner
-- the size, 1.8 times the plan's estimate (`doc/plan.rst`, "Size and floorplan")
-- mutants that survive the bench (the bars are met): the BIST enable falling
-  one cycle earlier (the macro's rule allows it), the fine compute stage's
-  busy test and offset enable and the fine estimator's clock-gate enable
-  (not observable while W is at least 128), the record link's overflow flag
-  without reset (cleared by the first clock edge in reset), peak select's
-  `!cancel` and the history's `win_first` test
+- margins that are thin: IR drop on VDD is 18.8 mV against 19.2 mV, setup
+  +0.049 ns at branch 2's buffer read, hold +0.022 ns at the fast corner
+- the size, 1.9 times the plan's estimate of about 32,000 cells
+  (`doc/plan.rst`, "Size and floorplan")
+- the SRAMs inside, which DRC and LVS take as black boxes, their timing
+  models and the typical-only figures (power, IR), which are estimates
+  (`doc/integration.rst`, "Views")
+- the constraints source `/opt/signoff/sdc.tcl`, which the mode SDCs read
+  from the machine's sign-off installation
+- a `ctl_rst_n` that falls during a configuration reload while the `clk`
+  domain is not ready: the two cycles before the `clk` side sees the
+  control domain gone have not been analysed
+- `mbist_en` presents 342.6 fF in the slow Liberty view of run release,
+  high for a pin that feeds one input buffer in the netlist. The cause has
+  not been looked into.
+- the port timing of the views counts from the clock means written beside
+  them (`clk` 1.925 ns at the slow corner), which are lower than sign-off's
+  (2.160 ns), since the views carry no driving cell on the clock ports and no
+  derate; the share of each was not measured
+- the ECO has no sign-off configuration of its own with a `[frozen]`
+  table, which an ECO after the release would need
+
+Mutants that survive the bench (the bars are met), each with the reason
+that no input tells it apart from the design, read from the RTL and not
+proved:
+
+- the BIST enable falling one cycle earlier (`bre_mbist.sv`, `count ==
+  3'd1` inverted), which the macro's rule allows
+- the fine compute stage's busy test and offset enable, and the fine
+  estimator's clock-gate enable, not observable while W is at least 128
+- the record link's overflow flag without reset, which the first clock
+  edge in reset clears
+- peak select's `!cancel` held at 1: the one extra history write that it
+  makes, in the cycle after a cancel that meets a window's end, stores an
+  entry with its valid bit clear in a slot of the old search. The vote
+  reads only entries of the running search's own frames (the history
+  depth), each written at its window's end after the cancel, so the stray
+  entry is overwritten before it can be read. A prefetch that the write
+  blocks belongs to the cancelled window, whose vote never comes, and a
+  memory test started by the cancel writes every word before it reads.
+- the history's `win_first` test held at 1, so the open slot, macro and
+  depth follow the search control every cycle: those inputs change only
+  when a window starts (at least 128 positions apart) or a search's warmup
+  ends, never in the ten steps after `win_first` in which the history reads
+  them, so outside those steps only an idle macro's address changes
 
 ## Use
 
