@@ -52,8 +52,8 @@ set_output_delay {*}$control_clock -max $main_output_delay $control_scan_outputs
 set_output_delay {*}$control_clock -min 0.0 $control_scan_outputs
 
 # RESETS
-# The resets are asynchronous. Their delay of 0 names the clock that they are released into,
-# and the bounds below time them.
+# The resets are asynchronous. Their delay of 0 after the mean names the clock that they are
+# released into, and the bounds below time them.
 set_input_delay {*}$main_clock 0.0 [get_ports rst_n]
 set_input_delay {*}$control_clock 0.0 [get_ports ctl_rst_n]
 # rst_n is released through the reset synchronizer of clk, so only its wire delay to the
@@ -68,7 +68,8 @@ set_false_path -hold -from [get_ports ctl_rst_n]
 
 # CROSSINGS
 # clk and ctl_clk are asynchronous, and every crossing between them goes through a synchronizer
-# or a held handshake word, so only the wire delay into the first stage is bounded.
+# or a held handshake word, so only the wire delay into the first stage is bounded. The clk
+# reset that clears the committed-set flag does so only while the ctl_clk domain is in reset.
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
 # The same bound holds from ctl_clk to clk, for the commit word and its request.
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]

@@ -4,6 +4,7 @@ module bre_regfile #(
 ) (
   input  logic                  ctl_clk,
   input  logic                  ctl_rst_n,          // reset synchronizer output
+  input  logic                  clk_rst_n,          // clk domain reset synchronizer output
 
   // REGISTER PORT
   input  logic                  cfg_req,
@@ -99,6 +100,8 @@ module bre_regfile #(
   logic        commit_write;
   logic        commit_launch;
   logic        reload_defaults;
+  logic        both_rst_n;
+  logic        committed_defined;
   logic        snap_launch;
   logic        snap_take;
   logic        access;
@@ -219,7 +222,7 @@ module bre_regfile #(
   // COMMIT
   assign commit_busy     = commit_go || commit_req || commit_ack_sync;
   assign commit_write    = write && cfg_addr == ADDR_COMMIT && cfg_wdata[0] && !commit_busy;
-  assign reload_defaults = decide && !clk_ready_sync;
+  assign reload_defaults = decide && !clk_ready_sync && !committed_defined;
   assign commit_launch   = ctl_alive && !commit_req && !commit_ack_sync && (commit_go || !clk_ready_sync);
 
   always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
@@ -229,6 +232,19 @@ module bre_regfile #(
       commit_go <= 1'b1;
     else if (commit_launch)
       commit_go <= 1'b0;
+  end
+
+  // Only a reset of both domains at once clears the flag, so the committed set
+  // survives a reset of either domain alone and the clk reload after rst_n gets
+  // it. clk_rst_n releases the flag only while the ctl_clk domain is still in
+  // reset and the flag's input is 0, so that release is not timed to ctl_clk.
+  assign both_rst_n = ctl_rst_n || clk_rst_n;
+
+  always_ff @(posedge ctl_clk or negedge both_rst_n) begin
+    if (!both_rst_n)
+      committed_defined <= 1'b0;
+    else if (reload_defaults)
+      committed_defined <= 1'b1;
   end
 
   // The committed set and its request have no reset, so a transfer in flight

@@ -193,6 +193,7 @@ module griffon_bre
   ) regfile (
     .ctl_clk               (ctl_clk),
     .ctl_rst_n             (ctl_domain_rst_n),
+    .clk_rst_n             (clk_rst_n),
     .cfg_req               (cfg_req),
     .cfg_we                (cfg_we),
     .cfg_addr              (cfg_addr),

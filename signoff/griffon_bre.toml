@@ -66,6 +66,12 @@ from = ["clk_config.held_waiting", "clk_config.held_search", "clk_config.held_ru
 reason = "status snapshot, held from the snapshot request until the next one; the register file loads it on the synchronized acknowledge"
 
 [[crossing]]
+scheme = "other"
+from = ["clk_reset_sync.second_stage"]
+to = ["regfile.committed_defined"]
+reason = "the clk reset clears the committed-set flag of the ctl_clk domain only while ctl_rst_n is also asserted, and releases it while that domain is still in reset with the flag's input at 0, so neither edge is timed to ctl_clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["clk_reset_sync.first_stage", "clk_reset_sync.second_stage"]

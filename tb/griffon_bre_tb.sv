@@ -1291,7 +1291,8 @@ module griffon_bre_tb;
   endtask
 
   // CLK RESET
-  // rst_n alone in mid-traffic after a commit, with acq_req rising in the first cycle after the reset.
+  // rst_n alone in mid-traffic after a commit, with acq_req rising in the first cycle after the reset, then
+  // ctl_rst_n released before, during and after the reload that follows rst_n.
   task automatic test_clk_reset();
     bre_config_t a = make_config(128, 4, 0, START_CENTRED, SPACING_128, 9, UW_A_I, UW_A_Q);
     bre_config_t b = make_config(144, 5, 0, 32'h0311_0000, 32'h00A0_0000, 8, UW_B_I, UW_B_Q);
@@ -1363,6 +1364,123 @@ module griffon_bre_tb;
     reg_expect(COMMIT, 32'h3, 32'h2, "COMMIT after the reload");
     reg_expect(FRAME, 32'hFFFF_FFFF, frame_register(c), "register file across the clk reset");
     check_counters("after the clk reset", 1);
+
+    // ctl_rst_n around the reload that follows rst_n
+    reset_order("before", make_config(136, 5, 0, 32'h0311_0000, 32'h00A0_0000, 9, UW_D_I, UW_D_Q), c);
+    reset_order("during", make_config(152, 4, 0, START_CENTRED, SPACING_128, 8, UW_A_I, UW_A_Q), b);
+    reset_order("after", make_config(128, 5, 0, 32'h0100_0000, 32'h0080_0000, 7, UW_C_I, UW_C_Q), a);
+  endtask
+
+  // One reset of each domain, neither inside the other. The search waiting for the reload must run on the last
+  // committed set whatever the order, and the register file must read its reset values.
+  task automatic reset_order(string order, bre_config_t committed, bre_config_t written);
+    bre_config_t defaults = reset_config();
+    bre_search_model s;
+    bre_search_model after;
+    bit [31:0] data;
+    int reset_at;
+    int release_at;
+    int polls = 0;
+    string what = $sformatf("ctl_rst_n released %s the reload", order);
+    configure(committed);
+    write_config(written);
+    add_alternative(written, "register values");
+    add_alternative(defaults, "reset values");
+    full_scale = 1;
+    start_search(next_start(4), s);
+    wait_cycle(s.last_cycle(2));
+    if (order == "before") begin
+      // rst_n falls after the ctl_clk synchronizer has released and before the domain judges CLK_READY
+      @(negedge ctl_clk);
+      ctl_rst_n = 0;
+      repeat (3) @(negedge ctl_clk);
+      ctl_rst_n = 1;
+      registers = defaults;
+      fork
+        cfg_access_now(0, FRAME, 0, data);
+        begin
+          repeat (2) @(posedge ctl_clk);
+          reset_at = cycle + 1;
+          rst_plan[reset_at] = 0;
+          acq_plan[reset_at] = 0;
+          release_at = reset_at + 4;
+          rst_plan[release_at] = 1;
+          acq_plan[release_at + 1] = 1;
+        end
+      join
+      if (data != frame_register(defaults))
+        fail($sformatf("FRAME reads %h in the first access after the ctl_clk reset, %s", data, what));
+      wait_cycle(release_at + 1);
+    end
+    else begin
+      reset_at = cycle + 4;
+      rst_plan[reset_at] = 0;
+      acq_plan[reset_at] = 0;
+      release_at = reset_at + 1;
+      rst_plan[release_at] = 1;
+      acq_plan[release_at + 1] = 1;
+      if (order == "during") begin
+        // the clk domain has left reset and waits, and the reload request has not been raised yet
+        wait_cycle(release_at + 2);
+        ctl_rst_n = 0;
+        @(negedge ctl_clk);
+        cfg_req = 1;
+        cfg_we = 0;
+        cfg_addr = COMMIT;
+        repeat (4) begin
+          @(negedge ctl_clk);
+          if (cfg_ack !== 1'b0)
+            fail($sformatf("cfg_ack rose during the ctl_clk reset, %s", what));
+        end
+        ctl_rst_n = 1;
+        registers = defaults;
+        cfg_access_now(0, COMMIT, 0, data);
+        if (data[1])
+          fail($sformatf("CLK_READY reads 1 in the first access after the ctl_clk reset, %s", what));
+      end
+      else begin
+        // CLK_READY may still read 1 from before the clk reset for a few ctl_clk cycles
+        wait_cycle(release_at + 30);
+        do begin
+          reg_read(COMMIT, data);
+          polls++;
+        end while (data[1:0] != 2'b10 && polls < 100);
+        if (data[1:0] != 2'b10)
+          fail($sformatf("the reload after the clk reset never ended (COMMIT %h), %s", data, what));
+        @(negedge ctl_clk);
+        ctl_rst_n = 0;
+        repeat (4) @(negedge ctl_clk);
+        ctl_rst_n = 1;
+        registers = defaults;
+        cfg_access_now(0, COMMIT, 0, data);
+        if (data[1:0] != 2'b10)
+          fail($sformatf("COMMIT reads %h in the first access after the ctl_clk reset, %s", data, what));
+      end
+    end
+    after = engine.current;
+    if (!waits_for_reload(after))
+      fail($sformatf("bench: no search waits for the reload, %s", what));
+
+    wait_cycles(WINDOW_DELAY + 4 * committed.w * committed.s + 300);
+    acq_plan[cycle + 2] = 0;
+    drain();
+    if (waits_for_reload(after)) begin
+      fail($sformatf("no record of the search after the reload fits the last committed set %s, %s",
+                     config_text(committed), what));
+      after.start_lost = 1;
+      engine.current = null;
+      engine.mark_ready();
+    end
+    else if (started(after)) begin
+      if (!same_config(after.cfg, committed) || after.detection_count() < 3 * committed.s)
+        fail($sformatf("the search after the reload ran on %s with %0d detections, %s", config_text(after.cfg),
+                       after.detection_count(), what));
+      note($sformatf("%s: search %0d ran on %s", what, after.number, config_text(after.cfg)));
+    end
+    reg_expect(COMMIT, 32'h3, 32'h2, $sformatf("COMMIT at the end, %s", what));
+    reg_expect(FRAME, 32'hFFFF_FFFF, frame_register(defaults), $sformatf("FRAME at the end, %s", what));
+    reg_expect(UW_I, 32'hFFFF_FFFF, 0, $sformatf("UW_I at the end, %s", what));
+    check_counters(what, 1);
   endtask
 
   // CTL RESET
