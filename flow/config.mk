@@ -65,14 +65,22 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
 # SCAN
 # Flops become scan flops before the power grid is built, and the chains are stitched
-# by location once the cells have a first placement.
+# by location once the cells have a first placement. The pin registers are put at their
+# edges before that placement.
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/pin_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_fences.tcl
+
+# The flow's port buffers would be placed at their loads, so the pre-placement script
+# inserts them itself and puts each one at its pin. Spare cells are added after global
+# placement, while the fences still mark the sections.
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # The timing-driven placer's buffering stops on a net that leaves a fence (RSZ-2008), so

@@ -99,11 +99,46 @@ foreach flop $flops {
   dict lappend units $domain [list {*}[location $flop] $members]
 }
 
+# Out along the lower half of a band and back along its upper half, so that a chain starts
+# and ends at the band's west end, as near as it comes to its pins on the west edge. The
+# band is cut into strips about as wide as it is high, and each strip gives its lower half
+# of units to the way out and its upper half to the way back.
+proc out_and_back {units} {
+  if {[llength $units] < 2} { return $units }
+  set xs [lmap unit $units { lindex $unit 0 }]
+  set ys [lmap unit $units { lindex $unit 1 }]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set strip [expr {max(2, 2 * int(0.5 * [llength $units] * $height / $width))}]
+  set units [lsort -integer -index 0 $units]
+  set out {}
+  set back {}
+  for {set first 0} {$first < [llength $units]} {incr first $strip} {
+    set part [lsort -integer -index 1 [lrange $units $first [expr {$first + $strip - 1}]]]
+    set half [expr {([llength $part] + 1) / 2}]
+    set lower [lrange $part 0 $half-1]
+    set upper [lrange $part $half end]
+    if {($first / $strip) % 2} { set lower [lreverse $lower] } else { set upper [lreverse $upper] }
+    lappend out {*}$lower
+    set back [concat $upper $back]
+  }
+  return [concat $out $back]
+}
+
+# The control section is tall and narrow, so its chain snakes through the lower half of
+# its flops and returns through the upper half.
+proc lower_and_upper {units} {
+  if {[llength $units] < 2} { return $units }
+  set units [lsort -integer -index 1 $units]
+  set half [expr {[llength $units] / 2}]
+  return [concat [snake [lrange $units 0 $half-1]] [lreverse [snake [lrange $units $half end]]]]
+}
+
 # CHAINS
-# Chains 0 to 14 cut the clk flops into 15 groups by position along the strip, and chain 15
-# takes the ctl_clk flops.
+# Chains 0 to 14 cut the clk flops into 15 bands by height, each holding the same number
+# of flops, and chain 15 takes the ctl_clk flops.
 set chains {}
-set main_units [lsort -integer -index 0 [dict get $units clk]]
+set main_units [lsort -integer -index 1 [dict get $units clk]]
 set main_flops [tcl::mathop::+ {*}[lmap unit $main_units { llength [lindex $unit 2] }]]
 set group {}
 set count 0
@@ -111,12 +146,12 @@ foreach unit $main_units {
   lappend group $unit
   incr count [llength [lindex $unit 2]]
   if {[llength $chains] < 14 && $count >= ([llength $chains] + 1) * $main_flops / 15.0} {
-    lappend chains [snake $group]
+    lappend chains [out_and_back $group]
     set group {}
   }
 }
-lappend chains [snake $group]
-lappend chains [snake [dict get $units ctl_clk]]
+lappend chains [out_and_back $group]
+lappend chains [lower_and_upper [dict get $units ctl_clk]]
 if {[llength $chains] != 16} { error "scan stitch made [llength $chains] chains, not 16" }
 
 # STITCH

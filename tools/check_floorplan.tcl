@@ -155,10 +155,52 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# PORT CELLS
+# The first cell behind every input pin and the last cell before every output pin stand at
+# the pin, so that no port net crosses the block, and so does a top-level register that
+# takes the pin through its buffer into D. The clock pins are left to the tree. The 67
+# south pins share a channel of rows 40 um wide, which puts their buffers up to 50 um away.
+set port_cell_reach 60.0
+proc pin_distance {bterm inst} {
+  set pin [$bterm getBBox]
+  set cell [$inst getBBox]
+  expr {[um [expr {abs(([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]) / 2) + abs(([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax]) / 2)}]]}
+}
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in {clk ctl_clk}} continue
+  if {$net eq "NULL"} {
+    check 0 "pin $name has no net"
+    continue
+  }
+  set cells 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    incr cells
+    set distance [pin_distance $bterm $inst]
+    check {$distance <= $port_cell_reach} [format "%s stands %.0f um from pin %s" [$inst getName] $distance $name]
+    set output [$inst findITerm X]
+    if {[$bterm getIoType] ne "INPUT" || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set register [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D" || [string first / [$register getName]] >= 0} continue
+    set distance [pin_distance $bterm $register]
+    check {$distance <= $port_cell_reach} [format "pin register %s stands %.0f um from pin %s" [$register getName] $distance $name]
+  }
+  check {$cells > 0} "pin $name reaches no cell"
+}
+
 # SCAN CHAINS
 # Each of the 16 chains runs from scan_in to scan_out through flops of one clock, chains 0 to
 # 14 on clk and 15 on ctl_clk, and ends on no synchronizer's first stage. Every flop is
-# a scan flop in exactly one chain and takes scan_en.
+# a scan flop in exactly one chain and takes scan_en, the spare flops aside.
+# A chain's first and last flops lie near its pins. The clk chains end east of the control
+# section and the first buffer column, where no clk flop stands, so they are allowed 500 um.
+set chain_end_reach 500.0
+
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
@@ -214,6 +256,7 @@ foreach sink [sinks_of [[$block findBTerm scan_en] getNet]] {
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   check {![string match sg13g2_dfrbp* $master]} "flop [$inst getName] is not a scan flop"
   if {![string match sg13g2_sdfrbp* $master]} continue
   dict set flops [$inst getName] 0
@@ -222,6 +265,7 @@ foreach inst [$block getInsts] {
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm scan_in\[$chain\]] getNet]
   set clocks {}
+  set first NULL
   set last NULL
   set length 0
   set reached_out 0
@@ -235,6 +279,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {$next eq "NULL"} break
     dict incr flops [$next getName]
     lappend clocks [clock_port $next]
+    if {$first eq "NULL"} { set first $next }
     set last $next
     incr length
     set net [[$next findITerm Q] getNet]
@@ -247,11 +292,119 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set first_stage [expr {$source ne "NULL" && ([[$source getMaster] getName] eq "sg13g2_tiehi" || ([string match sg13g2_sdfrbp* [[$source getMaster] getName]] && [clock_port $source] ne [clock_port $last]))}]
     check {!$first_stage} "chain $chain ends on the synchronizer stage [$last getName]"
   }
-  puts "chain $chain: $length flops on [lsort -unique $clocks]"
+  if {$first ne "NULL"} {
+    set to_in [pin_distance [$block findBTerm scan_in\[$chain\]] $first]
+    set to_out [pin_distance [$block findBTerm scan_out\[$chain\]] $last]
+    check {$to_in <= $chain_end_reach && $to_out <= $chain_end_reach} [format "chain %d starts %.0f um from scan_in and ends %.0f um from scan_out" $chain $to_in $to_out]
+    puts [format "chain %d: %d flops on %s, first %.0f um from scan_in, last %.0f um from scan_out" $chain $length [lsort -unique $clocks] $to_in $to_out]
+  }
 }
 dict for {name count} $flops {
   check {$count == 1} "scan flop $name is in $count chains"
 }
+
+# SPARE CELLS
+# Spares are named spare_<section>_<group>_<kind>_<index>. Every section holds its groups,
+# each with the full mix: fixed, gates and ties dont_touch, inputs tied low, outputs open.
+# The flops stay free of dont_touch and are clocked, and none is a scan flop. Together the
+# spares take 1 to 2% of the cell area.
+set spare_mix {
+  inv sg13g2_inv_* 4
+  nand2 sg13g2_nand2_* 4
+  nor2 sg13g2_nor2_* 4
+  aoi21 sg13g2_a21oi_* 2
+  oai21 sg13g2_o21ai_* 2
+  mux2 sg13g2_mux2_* 2
+  xor2 sg13g2_xor2_* 2
+  flop sg13g2_dfrbp_* 2
+  buf sg13g2_buf_* 2
+  tielo sg13g2_tielo 1
+  tiehi sg13g2_tiehi 1
+}
+set spare_groups {west 2 branch0 4 branch1 4 branch2 4 centre 8 branch3 4 branch4 4 branch5 4 history 10}
+
+# The section that a point lies in, from the macros
+proc section_at {x y} {
+  global buffer history halo_dbu
+  set column_bottom [[$buffer(0) getBBox] yMin]
+  if {$y < $column_bottom} {
+    return [expr {$y > [[$history(0) getBBox] yMax] ? "history" : "none"}]
+  }
+  foreach index {0 1 2} {
+    set box [$buffer($index) getBBox]
+    if {$x > [$box xMax] && $x < [$box xMax] + $halo_dbu + [ord::microns_to_dbu 100]} { return branch$index }
+  }
+  foreach index {3 4 5} {
+    set box [$buffer($index) getBBox]
+    if {$x < [$box xMin] && $x > [$box xMin] - $halo_dbu - [ord::microns_to_dbu 100]} { return branch$index }
+  }
+  if {$x < [[$buffer(0) getBBox] xMin]} { return west }
+  if {$x > [[$buffer(2) getBBox] xMax] && $x < [[$buffer(3) getBBox] xMin]} { return centre }
+  return none
+}
+set halo_dbu $keepout
+
+set std_area 0.0
+set spare_area 0.0
+set groups {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isBlock]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set std_area [expr {$std_area + $area}]
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  set spare_area [expr {$spare_area + $area}]
+  if {![regexp {^spare_([a-z]+[0-9]?)_([0-9]+)_([a-z0-9]+)_([0-9]+)$} $name -> section group kind index]} {
+    check 0 "spare $name does not follow spare_<section>_<group>_<kind>_<index>"
+    continue
+  }
+  dict lappend groups ${section}_$group [list $kind [$master getName] $inst]
+  check {[$inst getPlacementStatus] in {FIRM LOCKED FIXED}} "spare $name is [$inst getPlacementStatus], not fixed"
+  set box [$inst getBBox]
+  set place [section_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  check {$place eq $section} "spare $name lies in section $place"
+  if {$kind eq "flop"} {
+    check {![$inst isDoNotTouch]} "spare flop $name is dont_touch, which stops the tree builder"
+    check {[clock_port $inst] eq ($section eq "west" ? "ctl_clk" : "clk")} "spare flop $name is clocked by [clock_port $inst]"
+  } else {
+    check {[$inst isDoNotTouch]} "spare $name is not dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "CLK"} continue
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [source_of $net]}]
+      check {$driver ne "NULL" && [string match sg13g2_tie* [[$driver getMaster] getName]]} "input [$iterm getName] of spare $name is not tied"
+    } elseif {$kind ni {tielo tiehi}} {
+      check {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} "output [$iterm getName] of spare $name is not open"
+    } elseif {$net ne "NULL"} {
+      check {[llength [$net getITerms]] <= 9} "tie $name drives more than eight spare inputs"
+    }
+  }
+}
+set counts {}
+dict for {key members} $groups {
+  regexp {^(.*)_([0-9]+)$} $key -> section group
+  dict incr counts $section
+  foreach {kind pattern count} $spare_mix {
+    set found 0
+    foreach member $members {
+      lassign $member member_kind master
+      if {$member_kind eq $kind && [string match $pattern $master]} { incr found }
+    }
+    check {$found >= $count} "spare group $key has $found $kind, not $count"
+  }
+}
+foreach {section count} $spare_groups {
+  set found [expr {[dict exists $counts $section] ? [dict get $counts $section] : 0}]
+  check {$found >= $count} "section $section has $found spare groups, not $count"
+}
+set spare_share [expr {100 * $spare_area / $std_area}]
+check {$spare_share >= 1.0 && $spare_share <= 2.0} [format "spares take %.2f%% of the cell area, not 1 to 2%%" $spare_share]
+set microns [$block getDbUnitsPerMicron]
+puts [format "spares: %d groups, %.0f um2, %.2f%% of the cell area" [dict size $groups] [expr {$spare_area / $microns / $microns}] $spare_share]
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures problems"
