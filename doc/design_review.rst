@@ -174,3 +174,92 @@ Second review
      - serious
      - The prefetch reads a third word for the last slot when S is odd.
      - ``edges``
+
+Hand-off review of release 1.0
+-------------------------------
+
+The release 1.0 package (integration notes, constraints, views and their
+scripts, run records) was read as chip integration would take it, with the
+port figures of a clean ``make signoff`` of the release. The findings and
+what release 1.1 changed are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or disposition
+     - covered by
+   * - HR-1
+     - The mode SDCs source the sign-off helper from its installation path,
+       and the views copied them as they are. A chip team's ``read_sdc``
+       stops at that line and sets no port delay, and the helper's
+       ``-reference_pin`` names an inner register chosen at read time.
+     - serious
+     - The hand-off SDCs, one for each mode and corner, carry the port
+       delays as plain numbers and read no other file. A generator writes
+       them from the signed-off database with its own parasitics.
+     - ``make views`` (``tools/handoff_sdc.tcl``), the bare timing session
+       of ``tools/handoff_check.sh`` in ``make signoff``
+   * - HR-2
+     - The views and the ECO read the flow's extraction, made with 2 ohm
+       on Via1 to Via4, 0.4 ohm on TopVia1 and 0.22 ohm on TopVia2, where
+       the technology LEF gives 20, 4 and 2.2 ohm. Slow and fast differed
+       only in the capacitance unit, so the views were optimistic on the
+       long Metal5 nets.
+     - serious
+     - Each corner is extracted from the final database with the kit's
+       rules and the LEF's cut resistances, scaled per corner. The ECO, the
+       views and the clock and SRAM scripts read those files.
+     - ``make parasitics`` (``tools/extract.tcl``),
+       ``runs/parasitics_1_cut_resistance.rst``
+   * - HR-3
+     - The notes gave 2.160 ns at the slow corner as the ``clk`` mean that
+       port budgets count from, while the views' port timing passed against
+       1.925 ns. A chip balanced as the notes say clocks its neighbours
+       0.235 ns later than any run checked.
+     - serious
+     - One mean for each clock and corner, taken with the chip's clock
+       driver on the pin and the 5% derates, is used by the SDCs, the views
+       and the notes. The views now carry the driver's transition, and the
+       port timing of the views runs with the derates.
+     - ``make port-timing``, ``runs/views_1_port_slack.rst``
+   * - HR-4
+     - The slow view showed 664.5 fF on ``scan_out``, 480.5 fF on
+       ``scan_in``, 342.6 fF on ``mbist_en`` and 135.8 fF on ``smp_i``. The
+       chip's drivers and the block's last flops drove wires across the
+       block.
+     - serious
+     - Each port's buffer or register is placed at its pin, and each scan
+       chain starts and ends beside its pins. The interface specification
+       states the pin loads that the chip can count on.
+     - the port-cell and chain-end checks of ``tools/check_floorplan.tcl``,
+       ``tools/pin_loads.py`` in ``make signoff``
+   * - HR-5
+     - ``rst_n`` drops ``rec_valid``, ``mbist_done`` and ``mbist_fail`` at
+       any phase of the neighbour's clock. A ``ctl_rst_n`` released while
+       CLK_READY reads 0 loaded the reset values as the committed set, so a
+       waiting ``acq_req`` started a search with the unique word at 0.
+     - serious
+     - The interface specification states what the chip must do while a
+       reset drops an output. The committed set returns to its reset values
+       only when both domains are in reset together, so every reload after
+       ``rst_n`` delivers the last committed set.
+     - ``clk_reset`` (the three reset orders), ``ctl_reset``
+   * - HR-6
+     - The chip could not size its trunks and TopVia2 landings, and the
+       block takes 1.95% of the 2% at 1.25 times the virus power.
+     - minor
+     - The integration notes give each tap's current at the virus power
+       and at 1.25 times it, the landing that the drop analysis assumed,
+       and the share that is left to the chip.
+     - ``make tap-currents`` in ``make signoff``
+   * - HR-7
+     - The block had no spare cells, so any later fix needed new base
+       layers.
+     - minor for 1.0
+     - Spare groups over every section, tied, fixed, named, outside repair
+       and the scan chains.
+     - the spare-cell check of ``tools/check_floorplan.tcl``

@@ -12,10 +12,12 @@ time the block.
 
 The block is signed off. Run release was made by ``make signoff`` from a
 clean checkout of commit 0d0f130, and its release sign-off
-(``signoff run --release``) passes with nothing open. Its views are the ones
-described here, and every figure in these notes is from run release. The
-figures stand in two tables, the one below and the port timing under "Port
-budgets and timing", and the text derives only a few numbers from them.
+(``signoff run --release``) passes. Every figure in these notes is from run
+release, its routed database or views written from it, and names its run
+where it comes from elsewhere. The figures stand in two tables, the one
+below and the port timing under "Port budgets and timing", and the text
+derives only a few numbers from them. The open items of the block are
+listed once, in the README.
 
 Figures
 -------
@@ -58,12 +60,9 @@ Figures
    * - ``clk`` skew, slow and fast, SRAM clock pins included
      - 0.400 ns and 0.204 ns (limit 0.6 ns)
      - ``make clock``
-   * - ``clk`` mean arrival over all registers, slow and fast
-     - 2.107 ns and 0.968 ns
-     - ``make clock``
    * - ``clk`` mean arrival that the port budgets count from, slow, typical and fast
-     - 2.160, 1.378 and 0.943 ns
-     - sign-off ``clocks``
+     - 2.160, 1.378 and 0.943 ns (section "Clocks")
+     - sign-off ``clocks``, ``tools/handoff_sdc.tcl``
    * - ``clk`` port registers from that mean, slow
      - 0.128 ns at most (a capture register of history memory 2)
      - sign-off ``clocks``
@@ -72,7 +71,7 @@ Figures
      - ``make clock``
    * - ``ctl_clk`` mean arrival that the port budgets count from, slow, typical and fast
      - 0.692, 0.441 and 0.298 ns
-     - sign-off ``clocks``
+     - sign-off ``clocks``, ``tools/handoff_sdc.tcl``
    * - scan chains
      - 16, of 578, 577 (chains 1 to 14) and 483 (chain 15) flops
      - ``tests/scan/run.sh``
@@ -102,11 +101,55 @@ x = 1,882.08 um. The samples lie just west of it. The 67 record and request
 pins lie in the channel between the two middle history memories. No pin is
 on the east edge.
 
-The table below is generated from the abstract of run release by
-``python3 tools/port_table.py build/views/griffon_bre.lef
-doc/integration_ports.rst``. Positions are the centres of the pin shapes.
+The table below is generated from the abstract and the slow and fast
+timing views of run release by ``python3 tools/port_table.py
+build/views/griffon_bre.lef build/views/griffon_bre_slow.lib
+build/views/griffon_bre_fast.lib doc/integration_ports.rst``. Positions are
+the centres of the pin shapes. The capacitance of an input is what the
+chip's driver sees, and that of an output is the block's own load at the
+pin, to which the chip's load adds. The interface note (section "Ports")
+gives the limits that the chip can count on. Pins over those limits in the
+views of run release are the cells of their ports placed away from the
+pins. The flow now places those cells at the pins (below), and the views of
+the next release run will show it.
 
 .. include:: integration_ports.rst
+
+Port cells
+~~~~~~~~~~
+
+Every signal pin but ``clk`` and ``ctl_clk`` has its own buffer standing at
+the pin, so the port's net inside the block is a stub of a few microns. An
+input buffer drives the wire to its registers, and an output buffer is
+driven from the block's last register over the block's own wiring. The
+flow inserts these buffers before global placement and puts each one on the
+free site nearest its pin, where it stays fixed while the other cells are
+placed. Repair may size it afterwards, and legalization moves it only as far
+as the nearest free site. The input registers of the samples, ``acq_req``
+and ``mbist_en`` stand beside their buffers, as the first stage of the
+pipeline, within 45 um of their pins. The 67 record and request pins on the
+south edge share a channel of rows 40 um wide between the two middle history
+memories, so their buffers stand up to about 50 um from their pins. The
+figures below are from run spares-b after the clock tree step, where hold
+repair had put a delay cell in front of some input buffers. Each port's wire
+inside the block was then at most 8.6 fF in the placement estimate, against
+up to 580 fF in run base at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - first or last cell from its pin, largest (um)
+   * - ``smp_i``, ``smp_q``
+     - 48.0
+   * - ``rec_data``, ``rec_valid``, ``rec_ready``, ``acq_req``
+     - 47.7
+   * - ``cfg_``
+     - 16.9
+   * - ``scan_in``, ``scan_out``
+     - 16.2
+   * - ``mbist_en``, ``mbist_done``, ``mbist_fail``, ``test_mode``, ``scan_en``, resets
+     - 16.9
 
 Supply
 ------
@@ -166,22 +209,167 @@ the drop inside the block, and we have not analysed such a feed. To repeat
 the analysis for the chip's own landings, they replace the power sources in
 the sign-off configuration.
 
-At the virus power each rail carries about 120 mA (143.9 mW at 1.2 V), on
-average a fifth of it through each tap. The split between the taps was not
-measured.
+Tap currents
+~~~~~~~~~~~~
+
+The figures below come from sign-off's grid analysis in run release (the
+clean ``make signoff`` of commit 0d0f130, 143.9 mW at 1.2 V).
+``make tap-currents`` adds up, for each tap, the currents of the grid
+segments that leave the landing which the analysis held at the supply. The
+five taps of each rail carry the whole rail current to within 0.01% (VDD
+119.94 mA and VSS 119.96 mA, against 143.9 mW / 1.2 V = 119.94 mA). The
+analysis is static and linear, so the currents at 1.25 times the virus
+power are the measured ones times 1.25. Each tap carries between 21.9 and
+26.2 mA, within 10% of a fifth of the rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tap
+     - strap centre x (um)
+     - current at the virus power (mA)
+     - at 1.25 times (mA)
+     - TopVia2 cuts at the DC limit
+   * - VDD
+     - 1
+     - 374.22
+     - 22.76
+     - 28.45
+     - 4
+   * - VDD
+     - 2
+     - 1,127.02
+     - 23.65
+     - 29.56
+     - 4
+   * - VDD
+     - 3
+     - 1,879.82
+     - 25.23
+     - 31.54
+     - 4
+   * - VDD
+     - 4
+     - 2,632.62
+     - 22.14
+     - 27.68
+     - 4
+   * - VDD
+     - 5
+     - 3,385.42
+     - 26.16
+     - 32.70
+     - 5
+   * - VDD
+     - all
+     -
+     - 119.94
+     - 149.93
+     -
+   * - VSS
+     - 1
+     - 378.62
+     - 21.88
+     - 27.35
+     - 4
+   * - VSS
+     - 2
+     - 1,131.42
+     - 25.28
+     - 31.59
+     - 4
+   * - VSS
+     - 3
+     - 1,884.22
+     - 23.23
+     - 29.04
+     - 4
+   * - VSS
+     - 4
+     - 2,637.02
+     - 26.20
+     - 32.75
+     - 5
+   * - VSS
+     - 5
+     - 3,389.82
+     - 23.37
+     - 29.21
+     - 4
+   * - VSS
+     - all
+     -
+     - 119.96
+     - 149.94
+     -
+
+Sign-off models each tap as a box on the TopMetal1 strap and holds every
+grid node inside the box at the supply. In run release every box is 2.2 um
+wide, the width of the strap, and between 2.2 and 5.04 um long. Each one
+holds exactly one node of the strap, at most 3.94 um from y = 480.06 um, so
+the analysed feed is a point on the strap. From that node most of the
+current flows north and south along the strap, and at most 15% of it goes
+down to Metal5 at the landing itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - VDD box, y (um)
+     - VDD node, y (um)
+     - VSS box, y (um)
+     - VSS node, y (um)
+   * - 1
+     - 478.960 to 483.841
+     - 481.400
+     - 478.960 to 481.160
+     - 480.060
+   * - 2
+     - 478.960 to 481.160
+     - 480.060
+     - 476.119 to 481.160
+     - 476.120
+   * - 3
+     - 478.960 to 483.841
+     - 481.400
+     - 478.960 to 481.160
+     - 480.060
+   * - 4
+     - 478.960 to 483.841
+     - 481.400
+     - 478.004 to 481.160
+     - 478.005
+   * - 5
+     - 478.960 to 483.841
+     - 481.400
+     - 478.960 to 481.160
+     - 480.060
+
+The technology LEF gives TopVia2 a DC limit of 10 mA per square um of cut,
+which is 8.1 mA for one 0.9 um cut, and a resistance of 2.2 ohm a cut. At
+1.25 times the virus power every tap needs four cuts, and VDD tap 5 and VSS
+tap 4 need five. The analysed box has room for one or two cuts, which would
+carry 17 to 40 mA per square um. A single column of five cuts is 9.74 um
+long with its enclosure, so the chip's landing will be longer than the box
+that was analysed. Sign-off does not judge current density, and we have not
+judged it inside the block.
 
 IR share
 ~~~~~~~~
 
 The specification allows 2% per rail at 1.25 times the virus power, and the
 block was signed off against all of it, as 1.6% at the virus power measured
-from ideal sources at its taps. The drop in the chip's trunks and TopVia2
-landings up to the taps adds to the block's drop and is the chip's to
-budget. At 1.25 times the virus power the block's own drop is 1.95% on VDD
-(23.4 mV) and 1.75% on VSS (21.0 mV). If the chip holds each rail to 2% from
-its pads, 0.6 mV is left on VDD for the trunks. The chip must then budget
-the trunks from a larger allowance, or the block's share must be cut, which
-needs a change to the block's grid.
+from ideal sources at its taps. At 1.25 times the virus power the block's
+own drop is 1.95% of the 2% on VDD (1.5625% in run release, times 1.25,
+which is 23.4 mV) and 1.75% on VSS (21.0 mV). Both are measured from the
+taps, so the drop in the chip's TopMetal2 trunks and TopVia2 landings comes
+on top of them. That leaves 0.56 mV on VDD and 3.0 mV on VSS for the trunks
+and landings together. By the LEF's cut resistance, four or five cuts at a
+tap already drop 14 to 17 mV at these currents, and a VDD landing that drops
+no more than 0.56 mV at 32.7 mA would need 128 cuts. The chip must therefore
+budget its trunks and landings from a larger allowance, or the block's
+share must be cut, which needs a change to the block's grid.
 
 Layers
 ------
@@ -219,23 +407,66 @@ Clocks
 ``ctl_clk`` (50 MHz, asynchronous to ``clk``) on Metal3 on the west edge at
 y = 916.02 um. The ``clk`` tree has 2,075 buffers in 9 to 15 levels and
 reaches 8,666 sinks. The ten SRAM clock pins are among them. All ten arrive
-on the early side of the register mean at slow, and nine at fast, where the
-clock pin of branch 0's buffer arrives at the mean (0.968 ns). The insertion
-delay, skew and mean arrivals are in the figures. The specification allows
+on the early side of the register mean at slow, and nine at fast. The
+insertion delay and skew are in the figures. The specification allows
 3.0 ns of insertion delay and 0.6 ns of skew at every corner.
 
-The port budgets count from the mean clock arrival at the block's registers,
-because the chip balances the neighbours' clocks to it. The chip therefore
-brings the clock of each neighbour that exchanges data with the block to
-its registers at the block's clock pin arrival plus that mean, and the
-registers on the block's port paths lie close to it. A top timed from the
-views counts from the means written beside them, which are lower than
-sign-off's means in the figures (see "Port budgets and timing"). The ``make clock`` means, over all registers and midway
-between early and late, differ from sign-off's by a few tens of
-picoseconds.
+The port budgets count from the mean clock arrival at the block's
+registers, because the chip balances the neighbours' clocks to it. There is
+one mean for each clock and corner. The hand-off SDCs, the views' port
+timing and these notes use it, and the mode SDCs count from the register
+nearest to it. It is defined as follows:
 
-The Liberty views also carry clock tree path arcs on ``clk``, from 1.680 to
-2.149 ns at slow and from 0.776 to 1.004 ns at fast.
+- Each register's clock arrival is taken midway between its early and late
+  arrival, and the mean is taken over every register that the clock
+  reaches. SRAM clock pins and clock gates are left out.
+- The time counts from the clock's edge as ``create_clock`` sets it on the
+  clock port. The port is driven by ``sg13g2_buf_4``, the driver that the
+  SDCs set on every input, so the mean holds that buffer's own delay into
+  the pin and the transition that it gives there.
+- The SDCs' 5% early and late derates are set. They cancel in the midpoint.
+
+This is what ``mean_clock_arrival`` of the sign-off helper returns once the
+SDC's drivers and derates are set. Sign-off's reference registers lie within
+1 ps of it.
+
+.. list-table:: Mean clock arrival, run release
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+     - of which the driver's own delay, slow / typical / fast (ns)
+   * - ``clk``
+     - 2.160
+     - 1.378
+     - 0.943
+     - 0.143 / 0.084 / 0.049
+   * - ``ctl_clk``
+     - 0.692
+     - 0.441
+     - 0.298
+     - 0.085 / 0.053 / 0.034
+
+The driver stands for the chip's last clock buffer in front of the pin. A
+chip therefore brings the clock of each neighbour that exchanges data with
+the block to its registers at the arrival at the input of that buffer plus
+the mean. Where the chip's buffer differs from ``sg13g2_buf_4``, it times
+the difference with the views. The registers on the block's port paths lie
+close to the mean (at most 0.128 ns from it for ``clk`` at slow, sign-off
+``clocks``).
+
+The views of run release were timed against means of 1.925 ns (``clk``) and
+0.555 ns (``ctl_clk``) at slow and 0.873 and 0.256 ns at fast, because they
+were written without a driver on the clock pins. The driver's own delay and
+the slower transition that it gives at the pin (0.210 ns on ``clk`` at slow)
+make up the whole difference. The derates, the choice of registers and the
+extraction moved the mean by less than 1 ps (run record views-1).
+
+The Liberty views also carry clock tree path arcs on ``clk``, from 1.758
+to 2.236 ns at slow and from 0.805 to 1.027 ns at fast. They count from the
+pin with the driver's transition, so they leave out the driver's own delay.
 
 Port budgets and timing
 -----------------------
@@ -284,251 +515,168 @@ The periods are 7.299 ns (``clk``) and 20 ns (``ctl_clk``) in ``func`` and
 ``mbist``, and 40 ns for both in ``shift``. Paths between the two clocks are
 held to 7.299 ns. Case analysis holds ``test_mode``, ``scan_en`` and
 ``mbist_en`` in every mode (0, 0, 0 in ``func``; 1, 1, 0 in ``shift``; 0, 0,
-1 in ``mbist``), so sign-off times none of their changes. Their budgets hold
-in the flow's SDC, which leaves them free, and the views carry their arcs.
+1 in ``mbist``), so sign-off times none of their changes. The flow's SDC
+leaves them free, so that the flow repairs shift and BIST paths too, but
+their budgets do not hold there: after the ECO of run release its worst
+setup slack was -0.588 ns, at scan-enable pins (run record signoff-2,
+section "Flow"). ``test_mode`` and ``scan_en`` must therefore change only as the
+section "Modes and memory BIST" says, and a change of ``mbist_en`` is not
+timed against its budget by any run.
 
-The table below is the port timing of the Liberty views of run release,
-read as a chip top reads them by ``make port-timing PORT_TIMING_CORNER=slow``
-and ``fast`` (``tools/port_timing.tcl``). The script writes a top of one
-``griffon_bre`` instance, reads the platform's technology and cell LEF, the
-abstract and one corner's Liberty view, links, creates the clocks at the top
-and reads every arc of the view. Each row is the worst bit of its bus. The
-arcs are setup and hold for inputs, and the largest and smallest
-clock-to-output for outputs, all from the block's clock pin. The margins
-count from the mean arrivals that ``make views`` writes beside each view,
-with the SDC's uncertainty taken off and no derate. Those means are 1.925 ns
-(``clk``) and 0.555 ns (``ctl_clk``) at slow, and 0.873 and 0.256 ns at fast,
-below sign-off's means in the figures by 0.235 and 0.137 ns at slow and by
-0.070 and 0.042 ns at fast. The views are written without a driving cell on
-the clock ports, because the chip drives them from its own tree, and without
-derates, while sign-off's means count the SDC's ``sg13g2_buf_4`` on each
-clock port and the 5% late derate. The share of each in the difference was
-not measured. A late margin is the room left against the maximum budget,
-an early margin the room against the minimum budget.
+The table below is the port timing of the views as a chip reads them.
+``make port-timing`` writes a top of one ``griffon_bre`` instance from the
+abstract, reads the platform's technology and cell LEF, the abstract, the
+kit's cell Liberty and one corner's Liberty view, and times the top with
+that corner's hand-off SDC of each mode, derates included
+(``tools/port_timing.tcl``). It fails on a negative slack and on a port
+that no case analysis holds and no check reaches. Each row is the worst bit
+of its bus in ``func``. The slack counts from the mean (section "Clocks").
+The figures are from the views that the present scripts wrote from run
+release's database, and they will change with the next release run.
 
-.. list-table:: Port timing of the views, ``func`` and ``mbist`` budgets, run release
+.. list-table:: Port slack of the views in ``func``, run release's database
    :header-rows: 1
 
    * - port
      - clock
-     - pin, slow / fast (fF)
      - budget (ns)
-     - slow, setup / hold or clock to output max / min (ns)
-     - slow margin, late / early (ns)
-     - fast, setup / hold or clock to output max / min (ns)
-     - fast margin, late / early (ns)
+     - slow, setup / hold (ns)
+     - fast, setup / hold (ns)
    * - ``smp_i[7:0]``
      - ``clk``
-     - 135.8 / 107.5
      - in 2.9 / 0.0
-     - -0.550 / 1.361
-     - 2.804 / 0.514
-     - -0.310 / 0.647
-     - 3.616 / 0.176
+     - 2.590 / 0.513
+     - 3.547 / 0.150
    * - ``smp_q[7:0]``
      - ``clk``
-     - 115.7 / 91.7
      - in 2.9 / 0.0
-     - -0.510 / 1.198
-     - 2.764 / 0.677
-     - -0.315 / 0.601
-     - 3.621 / 0.222
+     - 2.572 / 0.552
+     - 3.560 / 0.159
    * - ``acq_req``
      - ``clk``
-     - 11.1 / 9.2
      - in 2.9 / 0.0
-     - -0.434 / 0.545
-     - 2.688 / 1.330
-     - -0.286 / 0.328
-     - 3.592 / 0.495
+     - 2.498 / 1.170
+     - 3.526 / 0.419
    * - ``rec_ready``
      - ``clk``
-     - 32.7 / 26.6
      - in 2.9 / 0.0
-     - 1.676 / 0.929
-     - 0.578 / 0.946
-     - 0.459 / 0.481
-     - 2.847 / 0.342
+     - 0.252 / 0.852
+     - 2.735 / 0.288
    * - ``mbist_en``
      - ``clk``
-     - 342.6 / 270.1
-     - in 2.9 / 0.0, held
-     - -1.127 / 1.236
-     - 3.381 / 0.639
-     - -0.478 / 0.519
-     - 3.784 / 0.304
+     - in 2.9 / 0.0
+     - held
+     - held
    * - ``rec_valid``
      - ``clk``
-     - 54.5 / 42.8
      - out 3.3 / 0.0
-     - 3.018 / 2.929
-     - 2.686 / 0.954
-     - 1.252 / 1.220
-     - 3.400 / 0.297
+     - 2.548 / 0.780
+     - 3.336 / 0.233
    * - ``rec_data[63:0]``
      - ``clk``
-     - 92.9 / 73.0
      - out 3.3 / 0.0
-     - 3.490 / 2.744
-     - 2.214 / 0.769
-     - 1.456 / 1.167
-     - 3.196 / 0.244
+     - 2.052 / 0.604
+     - 3.122 / 0.183
    * - ``mbist_done``
      - ``clk``
-     - 13.3 / 10.4
      - out 3.3 / 0.0
-     - 4.170 / 3.960
-     - 1.534 / 1.985
-     - 1.766 / 1.703
-     - 2.886 / 0.780
+     - 1.367 / 1.735
+     - 2.808 / 0.682
    * - ``mbist_fail``
      - ``clk``
-     - 12.6 / 9.9
      - out 3.3 / 0.0
-     - 3.956 / 3.766
-     - 1.748 / 1.791
-     - 1.646 / 1.587
-     - 3.006 / 0.664
+     - 1.588 / 1.553
+     - 2.932 / 0.573
    * - ``cfg_req``
      - ``ctl_clk``
-     - 14.1 / 11.9
      - in 11.0 / 0.0
-     - 4.873 / 0.009
-     - 3.352 / 0.496
-     - 1.745 / 0.044
-     - 6.779 / 0.162
+     - 3.021 / 0.467
+     - 6.662 / 0.142
    * - ``cfg_we``
      - ``ctl_clk``
-     - 10.2 / 8.8
      - in 11.0 / 0.0
-     - 4.544 / -0.567
-     - 3.681 / 1.072
-     - 1.617 / -0.169
-     - 6.907 / 0.375
+     - 3.374 / 1.008
+     - 6.798 / 0.343
    * - ``cfg_addr[7:0]``
      - ``ctl_clk``
-     - 12.7 / 10.8
      - in 11.0 / 0.0
-     - 5.590 / -0.687
-     - 2.635 / 1.192
-     - 2.012 / -0.228
-     - 6.512 / 0.434
+     - 2.285 / 1.121
+     - 6.386 / 0.398
    * - ``cfg_wdata[31:0]``
      - ``ctl_clk``
-     - 18.5 / 15.3
      - in 11.0 / 0.0
-     - 4.629 / 0.089
-     - 3.596 / 0.416
-     - 1.643 / 0.061
-     - 6.881 / 0.145
+     - 3.286 / 0.393
+     - 6.771 / 0.128
    * - ``cfg_ack``
      - ``ctl_clk``
-     - 7.8 / 6.1
      - out 11.0 / 0.0
-     - 1.251 / 1.224
-     - 8.084 / 0.619
-     - 0.546 / 0.536
-     - 8.490 / 0.230
+     - 8.056 / 0.519
+     - 8.475 / 0.191
    * - ``cfg_rdata[31:0]``
      - ``ctl_clk``
-     - 16.5 / 12.9
      - out 11.0 / 0.0
-     - 1.321 / 1.096
-     - 8.014 / 0.491
-     - 0.559 / 0.466
-     - 8.477 / 0.160
-   * - ``test_mode``
+     - 7.982 / 0.398
+     - 8.462 / 0.124
+   * - ``test_mode``, ``scan_en``
      - ``clk``
-     - 22.4 / 18.9
-     - in 2.9 / 0.0, held
-     - 1.619 / 0.274
-     - 0.635 / 1.601
-     - 0.520 / 0.269
-     - 2.786 / 0.554
-   * - ``scan_en``
-     - ``clk``
-     - 20.0 / 21.6
-     - in 2.9 / 0.0, held
-     - 1.690 / 0.544
-     - 0.564 / 1.331
-     - 0.600 / 0.343
-     - 2.706 / 0.480
+     - in 2.9 / 0.0
+     - held
+     - held
    * - ``scan_in[14:0]``
      - ``clk``
-     - 480.5 / 378.5
      - in 2.9 / 0.0
-     - -0.048 / 1.376
-     - 2.302 / 0.499
-     - -0.172 / 0.596
-     - 3.478 / 0.227
+     - 1.940 / 0.558
+     - 3.360 / 0.172
    * - ``scan_out[14:0]``
      - ``clk``
-     - 664.5 / 522.1
      - out 3.3 / 0.0
-     - 4.610 / 2.753
-     - 1.094 / 0.778
-     - 1.879 / 1.175
-     - 2.773 / 0.252
+     - 0.878 / 0.613
+     - 2.679 / 0.190
    * - ``scan_in[15]``
      - ``ctl_clk``
-     - 6.4 / 5.6
      - in 2.9 / 0.0
-     - 0.489 / -0.361
-     - 15.836 / 0.866
-     - 0.157 / -0.118
-     - 16.467 / 0.324
+     - 15.742 / 0.814
+     - 16.432 / 0.294
    * - ``scan_out[15]``
      - ``ctl_clk``
-     - 14.6 / 11.5
      - out 3.3 / 0.0
-     - 1.314 / 1.280
-     - 15.721 / 0.675
-     - 0.554 / 0.541
-     - 16.182 / 0.235
+     - 15.690 / 0.572
+     - 16.166 / 0.195
    * - ``rst_n``
      - ``clk``
-     - 24.5 / 20.2
      - max delay 7.299
-     - 2.498 / none
-     - not a budget
-     - 0.744 / none
-     - not a budget
+     - 2.470 / none
+     - 5.545 / none
    * - ``ctl_rst_n``
      - ``ctl_clk``
-     - 14.7 / 12.3
      - max delay 7.299
-     - 1.269 / none
-     - not a budget
-     - 0.460 / none
-     - not a budget
+     - 5.277 / none
+     - 6.515 / none
 
-Every margin is positive. In ``shift`` the budgets are 12 ns of a 40 ns
-period. The late margins are then at least 21.6 ns at slow and 25.5 ns at
-fast, and the early margins equal those above. ``test_mode`` and ``scan_en``
-also have arcs to ``ctl_clk``, for which the SDC sets no budget because they
-are static.
+Every slack is positive. ``mbist`` gives the same figures. In ``shift`` the
+setup slacks are at least 19 ns larger and the hold slacks the same, and
+the resets do not change.
 
-Points to note when the chip times the block from these views:
+The run record views-1 sets these figures beside sign-off's for every port
+and mode. The outputs of the views are within 0.133 ns of sign-off's and the
+stricter of the two. The inputs are up to 0.209 ns less strict
+(``scan_in[8]`` hold at slow: 1.203 ns in the views, 0.994 ns in sign-off),
+for two reasons:
 
-- The arcs hold neither the SDC's uncertainties nor its derates, so the chip
-  applies its own. We wrote the slow view of run base_eco again without them,
-  and every arc came out the same. This was not repeated on run release.
-- The views give some input pins a large capacitance at slow (481 fF on
-  ``scan_in[14:0]``, 343 fF on ``mbist_en``, 136 fF on ``smp_i``), which the
-  chip's driver sees. Sign-off drove every input with ``sg13g2_buf_4``, so
-  the chip's drivers need at least that strength.
-- OpenSTA adds an output pin's own capacitance in the view (up to 665 fF on
-  ``scan_out``, 93 fF on ``rec_data`` at slow) to the 10 fF load, and the
-  figures above include it. Timed at 10 fF alone, the same tables give clock
-  to output up to 0.41 ns earlier at slow and 0.13 ns earlier at fast on
-  ``rec_data`` (0.85 and 0.27 ns on ``scan_out``). Whether the tables
-  already hold the wire behind the pin was not examined, so for hold the
-  earlier figure is the safe one. With it the smallest early margins at fast
-  are 0.152 ns on ``cfg_rdata``, 0.197 ns on ``rec_data`` and 0.180 ns on
-  ``scan_out``, all still positive. We read these from the tables with a
-  scratch script, which is not part of the project.
-- The views were written from the flow's single nominal extraction, and the
-  fast view takes the SRAM models at -55 C beside the cells at -40 C.
+- The hand-off SDC counts from the mean, while sign-off counts an input's
+  maximum from its reference register's late arrival and the minimum from
+  the early one (0.108 ns for ``clk`` at slow, section "Views").
+- The chip's timer drives the view's pin capacitance as one lumped load,
+  which is slower than the routed net behind the pin. This adds up to
+  0.101 ns of hold slack on ``scan_in`` (481 fF at slow), and takes up to
+  0.176 ns of setup slack there.
+
+``rec_ready`` has the least setup slack, 0.252 ns in the views and 0.136 ns
+in sign-off at slow. The resets' bound of 7.299 ns is checked by sign-off
+only. The views' arc for a reset holds the capture register's clock
+latency, which ``-ignore_clock_latency`` cannot take out, and serves every
+mode, so the views' figure says nothing about the bound (2.470 ns at slow,
+where sign-off has 3.203 ns in ``func`` and 0.351 ns in ``shift``).
 
 Resets
 ------
@@ -545,22 +693,36 @@ gives what each does alone, and these are the points the chip relies on.
      - at the ports
      - after it ends
    * - ``rst_n``
-     - ``rec_valid``, ``mbist_done`` and ``mbist_fail`` fall, the search
-       and the record queues are cleared and a memory test is aborted.
-       The register port goes on.
+     - ``rec_valid``, ``mbist_done`` and ``mbist_fail`` fall as soon as the
+       pin falls, the search and the record queues are cleared and a memory
+       test is aborted. The register port goes on.
      - The ``clk`` domain reloads the committed configuration from the
        ``ctl_clk`` domain, which must run, and only then accepts a rising
        edge of ``acq_req``. CLK_READY (register COMMIT, bit 1) shows it.
    * - ``ctl_rst_n``
-     - ``cfg_ack`` stays low and the registers return to their reset
-       values. The search, the record link and a memory test go on.
+     - ``cfg_ack`` and ``cfg_rdata`` fall as soon as the pin falls, and the
+       registers return to their reset values. The search, the record link
+       and a memory test go on.
      - The port acknowledges a request at the seventh rising edge of
        ``ctl_clk`` at the earliest. A ``cfg_req`` that is still high from
        before the reset is served again then, on the reset registers.
 
+Because those outputs fall at any phase of the neighbour's clock, the chip
+resets the burst demodulator's record input with ``rst_n`` and the register
+requester with ``ctl_rst_n``, or has each of them ignore the block's outputs
+while the block's reset pin is low. The same applies to the memory test
+controller and ``mbist_done`` and ``mbist_fail``.
+
+A reset of one domain alone keeps the committed configuration, in any order
+with the other reset, so the reload after ``rst_n`` always makes the last
+committed set active and software need not commit again. Only when both
+domains are in reset at the same time does the committed set return to the
+register reset values.
+
 At power-up both clocks run, both resets are asserted and then released in
 any order. The chip waits for CLK_READY, writes the configuration, commits it,
-waits for COMMIT_BUSY to read 0 and then raises ``acq_req``.
+waits for COMMIT_BUSY to read 0 and then raises ``acq_req``. It does the same
+after any later reset of both domains together.
 
 Modes and memory BIST
 ---------------------
@@ -599,14 +761,15 @@ Scan chains
 
 The flow inserts 16 scan chains and stitches them by location. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, no chain inverts, and no chain mixes
-clocks. All 9,139 flops are on a chain, the synchronizers included.
+clocks. Every flop of the design is on a chain, the synchronizers included
+(9,139 in run release). The spare flops are on none.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each
+     - flops each (run release)
      - ports (west edge)
    * - 0
      - ``clk``
@@ -621,11 +784,108 @@ clocks. All 9,139 flops are on a chain, the synchronizers included.
      - 483
      - ``scan_in[15]``, ``scan_out[15]``
 
+Each scan chain leaves its ``scan_in`` pin eastward along the lower half of
+its own band of the strip and returns westward along the upper half, so both
+its ends lie at the west end of the band. The ``clk`` chains start and end
+east of the register port section and the first buffer column, where their
+nearest flops are, 291 to 458 um from the pins in run spares-b, and the
+``ctl_clk`` chain within 44 um.
+
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at 25 MHz
 or slower. In test mode the reset synchronizers are bypassed and the reset
 pins reach every flop that has a reset, so ``rst_n`` and ``ctl_rst_n`` are
 held high during shift. The chains also drive ``scan_out`` in functional
 operation, where it toggles and carries no meaning.
+
+Spare cells
+-----------
+
+The base layers carry 44 groups of spare cells for a fix in metal only. Each
+group holds 31 cells in three abutted rows about 37 um long, fixed in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kind in the name
+     - per group
+   * - ``sg13g2_inv_2``
+     - ``inv``
+     - 4
+   * - ``sg13g2_nand2_1``
+     - ``nand2``
+     - 4
+   * - ``sg13g2_nor2_1``
+     - ``nor2``
+     - 4
+   * - ``sg13g2_a21oi_1``
+     - ``aoi21``
+     - 2
+   * - ``sg13g2_o21ai_1``
+     - ``oai21``
+     - 2
+   * - ``sg13g2_mux2_1``
+     - ``mux2``
+     - 2
+   * - ``sg13g2_xor2_1``
+     - ``xor2``
+     - 2
+   * - ``sg13g2_dfrbp_1``
+     - ``flop``
+     - 2
+   * - ``sg13g2_buf_4``
+     - ``buf``
+     - 2
+   * - ``sg13g2_tielo``
+     - ``tielo``
+     - 6
+   * - ``sg13g2_tiehi``
+     - ``tiehi``
+     - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - groups
+     - place
+   * - ``west``
+     - 2
+     - middle of the register port section
+   * - ``branch0`` to ``branch5``
+     - 4 each
+     - beside the buffer column on its pin side, at 1/8, 3/8, 5/8 and 7/8
+       of its height
+   * - ``centre``
+     - 8
+     - two columns of four over the centre section
+   * - ``history``
+     - 10
+     - the band above the history row, two over each memory and one at
+       each end
+
+The spares take 16,446 um2, 1.24% of the cell area of run spares-a at
+global route. A cell is named ``spare_<section>_<group>_<kind>_<index>`` (for
+example ``spare_branch2_1_nand2_3``), and the tie nets of a group
+``spare_<section>_<group>_low_<index>``. Every input is tied low through the
+group's ``tielo`` cells, each driving at most eight inputs, and every output
+is open. The ``tiehi`` cell is free for a fix that needs a constant one.
+
+The spare flops have D and RESET_B tied low, so they are held in reset. Their
+clock pins are on the clock tree, ``clk`` in every section but the west one,
+where they take ``ctl_clk``, so they are timed like any register and a fix
+needs no new clock wire. The gates and ties are dont_touch, which keeps
+repair from sizing or removing them. The flops are not, because the tree
+builder must connect their clock pins to its leaves, and a dont_touch sink
+stops it. The flops are plain ``sg13g2_dfrbp_1`` cells, so they are on no
+scan chain.
+
+An ECO script finds the group nearest its fix by the cells' names and
+locations (for example every ``spare_branch4_*_mux2_*`` and its distance to
+the gates that it joins). It clears dont_touch on the spare and on the tie
+net, disconnects the spare's inputs from the tie net, connects them and the
+output to the fix, and routes the changed nets. Tie cells that lose all their
+loads stay in place.
 
 Requests that meet
 ------------------
@@ -667,12 +927,68 @@ logic can cause.
        search are discarded and not counted as drops. If the engine is
        already idle, nothing is discarded and the queued records leave first.
 
+Parasitics
+----------
+
+Each corner's SPEF is extracted afresh by ``make parasitics`` (script
+``tools/extract.tcl``) from the final routed database of the variant
+(``6_final.odb``), one OpenROAD session per corner. The ECO, the clock and
+SRAM scripts and the hand-off views read these files, never the flow's own
+``6_final.spef``.
+
+- Rules: the platform's OpenRCX rules (``rcx_patterns.rules`` in the
+  flow's ``ihp-sg13g2`` platform), which hold one nominal corner. Wire
+  resistance comes from their tables, not from the database's layers.
+- Cut resistances: those of the technology LEF, 20 ohm a cut on Via1 to
+  Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2. OpenRCX takes the
+  resistance of a fixed via from its own LEF definition, which carries these
+  values. The platform's RC script writes 2, 0.4 and 0.22 ohm into the cut
+  layers of the database, and the script sets those layers back to the
+  LEF's values before it extracts. It stops if any via of the database holds
+  a resistance other than the LEF's.
+- Extraction settings: the defaults of ``extract_parasitics`` (coupling
+  below 0.1 fF grounded, segments merged up to 50 ohm).
+- Corner scaling, applied with ``adjust_rc`` after extraction:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - corner
+       - capacitance (ground and coupling)
+       - resistance
+       - file
+     * - slow
+       - times 1.12
+       - as extracted
+       - ``slow.spef``
+     * - typical
+       - as extracted
+       - as extracted
+       - ``typ.spef``
+     * - fast
+       - times 0.88
+       - as extracted
+       - ``fast.spef``
+
+  Every SPEF is written with ``C_UNIT 1 PF`` and ``R_UNIT 1 OHM``, the
+  scaling being in the values.
+
+This matches sign-off. Its SPEFs of run release (database base_eco) hold
+the nominal extraction with ``C_UNIT`` 1.12 PF at slow and 0.88 PF at fast
+and ``R_UNIT`` 1 OHM. Over all 81,149 nets of that database, our slow and
+fast files agree with them to within 1e-5 of each net's total capacitance
+(print rounding), with equal resistances. The totals are 980.44 pF at slow,
+875.40 pF typical and 770.35 pF at fast, and 13.01 Mohm of summed segment
+resistance at every corner (run record "parasitics-1").
+
 Views
 -----
 
 ``make views`` writes the views into ``build/views`` from the routed
-database. They are built, never committed. The views of run release were
-made as follows.
+database. They are built, never committed. The table gives how each view is
+made. The port timing and pin figures in these notes come from views that
+the present scripts wrote from run release's routed database and
+parasitics, and they will change with the next release run.
 
 .. list-table::
    :header-rows: 1
@@ -693,13 +1009,27 @@ made as follows.
      - ``griffon_bre_slow.lib``, ``griffon_bre_typ.lib``,
        ``griffon_bre_fast.lib``
      - ``write_timing_model`` on the routed database with that corner's
-       parasitics and the routed SDC less its driving cells, one session per
-       corner with that corner's cell and SRAM Liberty
+       parasitics, one session per corner with that corner's cell and SRAM
+       Liberty. The constraints are the routed SDC less its driving cells,
+       and every input, the clocks included, takes the transition that
+       ``sg13g2_buf_4`` gives at its pin. ``write_timing_model`` leaves the
+       derates out, so each input's setup and hold checks are then made
+       larger by what the 5% derates cost the slack of its worst path to
+       that clock.
+   * - constraints, one for each mode and corner
+     - ``griffon_bre_func_slow.sdc`` and so on, nine files
+     - the mode SDCs resolved by ``tools/handoff_sdc.tcl`` (see below)
    * - clock means
      - ``griffon_bre_slow_clock_means.txt``, and the same for typical and
        fast
-     - the mean arrival of each clock over its registers in the same
-       session, from which ``make port-timing`` counts the budgets
+     - the mean of each clock (section "Clocks"), from the same session
+   * - input transitions and derate shares
+     - ``griffon_bre_slow_input_transitions.sdc`` and
+       ``griffon_bre_slow_check_derates.txt``, and the same for typical and
+       fast
+     - the transition of each input's driving cell at its pin, and the
+       derates' share of each input's checks, from the same session, read
+       when the timing view is written
    * - netlist
      - ``griffon_bre.v``
      - ``write_verilog`` of the routed database without the filler cells,
@@ -707,24 +1037,78 @@ made as follows.
    * - parasitics
      - ``griffon_bre_slow.spef``, ``griffon_bre_typ.spef``,
        ``griffon_bre_fast.spef``
-     - the flow's extraction, with the wire capacitance of each corner
-       (``C_UNIT`` 1.12 PF at slow, 1 PF at typical and 0.88 PF at fast, as
-       sign-off reads them)
-   * - constraints
-     - ``griffon_bre_func.sdc``, ``griffon_bre_shift.sdc``,
-       ``griffon_bre_mbist.sdc``, ``griffon_bre_interface.sdc``
-     - copies of the mode SDCs that sign-off reads
+     - ``make parasitics``: each corner extracted from the routed database
+       with the kit's rules and the technology LEF's via resistances, with
+       the capacitance times 1.12 at slow and 0.88 at fast and the
+       resistance as extracted (see "Parasitics"). The views, the hand-off
+       SDCs and their means are made from these files.
    * - constraints of the timing views
      - ``griffon_bre_views.sdc``
      - the flow's routed SDC less ``set_driving_cell``, kept to show what
        the timing views were written with
 
-The mode SDCs source the sign-off helper ``/opt/signoff/sdc.tcl`` for the mean
-clock arrival, which exists only on the machine that signs the block off.
-Elsewhere ``{*}$main_clock`` and ``{*}$control_clock`` in
-``griffon_bre_interface.sdc`` become ``-clock clk`` and ``-clock ctl_clk``,
-with the corner's mean arrival added to every input delay and taken off every
-output delay.
+Hand-off SDCs
+~~~~~~~~~~~~~
+
+The mode SDCs in ``constraints`` count the port delays from a reference
+register that the sign-off helper ``/opt/signoff/sdc.tcl`` picks at read
+time, and that helper exists only on the machine that signs the block off.
+They stay as they are for sign-off. For the chip, ``make views`` runs
+``tools/handoff_sdc.tcl`` once for each corner on the signed-off database
+with that corner's parasitics. It reads the functional SDC, takes the mean
+of each clock from ``mean_clock_arrival`` with the SDC's drivers and
+derates set, and then writes each mode's SDC again with every command
+resolved:
+
+- port delays as plain numbers, the mean added to every input delay and
+  taken off every output delay (``clk`` at slow: input ``-max`` 5.060 and
+  ``-min`` 2.160 ns, output ``-max`` 1.140 and ``-min`` -2.160 ns)
+- the same clocks, clock uncertainties, case analysis, drivers, loads,
+  derates, maximum delays and false paths as the mode SDC, each with the
+  comment that gives its reason
+- ``set_propagated_clock`` on every clock, because the mean counts the
+  tree's delays
+
+The same session writes the input transitions and derate shares that the
+timing views are made with.
+
+A hand-off SDC sources no file, names only ports and clocks and uses no
+reference pin. ``tools/handoff_check.sh``, a step of the sign-off suite,
+reads each of the nine in a bare OpenSTA session that holds only the Liberty
+view of its corner, the kit's cell Liberty for the driving cell and a top
+of one ``griffon_bre`` instance. A session fails on an error, on any warning
+while the SDC is read (OpenSTA only warns when a name matches nothing), on a
+sourced file, a reference pin or a query other than ports and clocks in the
+text, and on any port other than a clock that lacks an input or output delay
+for both edges, early and late. On the views of run release all nine
+passed, with 197 ports each.
+
+Note that a hand-off SDC counts the port delays from the mean itself,
+while sign-off counts them from its reference register's late arrival for
+an input's maximum and an output's setup, and from the early arrival
+otherwise. The two differ by half the derates' spread at that register,
+0.108 ns for ``clk`` and 0.034 ns for ``ctl_clk`` at slow (0.047 and
+0.015 ns at fast): the hand-off SDC is less strict on the inputs and
+stricter on the outputs. The flat routed database timed with the
+functional hand-off SDC gave exactly these differences from sign-off's
+slack (run record views-1).
+
+Timing views in a chip
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The arcs hold none of the SDC's uncertainties, and the chip applies its
+  own. Its derates reach only the clock-to-output arcs and the drivers. The
+  setup and hold checks of the inputs already hold the block's 5% derates,
+  which a chip's timer cannot apply to a scalar check.
+- The views take every input's transition from ``sg13g2_buf_4`` and hold no
+  driver's delay. A chip that drives a pin with another cell times that
+  cell's delay itself, while the arcs keep the transition of
+  ``sg13g2_buf_4``.
+- OpenSTA adds an output pin's own capacitance in the view to the chip's
+  load. Every pin's figure is in the table under "Outline and pins", and
+  ``tools/pin_loads.py`` holds them to the interface note's limits
+  (section "Ports") in the sign-off suite.
+- The fast view takes the SRAM models at -55 C beside the cells at -40 C.
 
 Estimates
 ---------
@@ -746,22 +1130,18 @@ estimates:
 Open and not checked
 --------------------
 
-Open:
+The open items of the block are kept in one list, in the README. These
+analyses were not made:
 
-- the kit's extraction rules are nominal only, so the slow and fast
-  parasitics are the nominal extraction with its capacitance times 1.12 and
-  0.88, as sign-off reads them
-- the output pin capacitances in the timing views, which OpenSTA adds to the
-  load (see "Port budgets and timing")
-- the handed-off SDCs depend on ``/opt/signoff/sdc.tcl``
-- ``mbist_en`` presents 342.6 fF at the slow corner in the views (270.1 fF
-  at fast), which is high for a pin that feeds one input buffer and an
-  antenna diode in the netlist. The cause was not looked into.
-
-Not checked:
+- corner-specific extraction rules: the kit has nominal rules only, so the
+  slow and fast parasitics are the nominal extraction with every
+  capacitance times 1.12 and 0.88 and the resistance unscaled, as sign-off
+  extracts them
 
 - the drop with the chip's own landing points in place of the ideal taps
 - scan capture (``test_mode`` 1, ``scan_en`` 0), which is no signed-off mode,
   and the changes of ``test_mode``, ``scan_en`` and ``mbist_en``, which every
   mode holds constant
-- the port timing with the OCV derates applied to the views
+- the hand-off SDCs timed on the flat database in ``shift`` and ``mbist``,
+  and at the typical corner (``func`` at slow and fast was, for the run
+  record views-1)

@@ -143,6 +143,30 @@ last flop of each chain, so ``scan_out`` changes in functional operation as
 well and carries no meaning there. In the RTL the chains do not exist yet,
 ``scan_in`` is unused and ``scan_out`` is tied to 0.
 
+Pin loads
+~~~~~~~~~
+
+The chip can count on these loads at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - limit
+   * - every input except ``clk`` and ``ctl_clk``
+     - at most 10 fF of input capacitance
+   * - ``clk``, ``ctl_clk``
+     - at most 25 fF of input capacitance
+   * - every output
+     - at most 10 fF of the block's own load at the pin, to which the chip's
+       load adds; timing is signed off with 10 fF of the chip's load
+
+The block's timing assumes that every input, the clocks included, is driven
+by a driver of the strength of ``sg13g2_buf_4``. An output drives a larger
+load than 10 fF only as the chip times it from the Liberty views, whose
+clock-to-output tables reach 300 fF. Each pin's own figure from the views is
+given in the integration notes (section "Outline and pins").
+
 Sample timing
 -------------
 
@@ -469,8 +493,9 @@ Resets
 
 ``rst_n`` and ``ctl_rst_n`` are asserted asynchronously and released through
 a synchronizer in their own domain, which leaves reset at the second rising
-edge of its clock after the pin rises. No port accepts a transfer while the
-logic behind it is in reset. In the first cycles after a reset:
+edge of its clock after the pin rises. A domain is in reset from the fall of
+its pin until then. No port accepts a transfer while the logic behind it is
+in reset. In the first cycles after a reset:
 
 - the pin registers take ``acq_req`` and ``mbist_en`` from the third rising
   edge of ``clk`` after ``rst_n`` rises, and a rising edge of ``acq_req`` is
@@ -498,12 +523,66 @@ A reset of the ``ctl_clk`` domain alone:
   configuration and a later ``clk`` reload gets the last committed set. A
   transfer in flight when the reset starts completes with the set it carried.
 
-The committed set has no reset of its own. When the ``ctl_clk`` domain leaves
-reset while CLK_READY is 0, as at power-up, the committed set is loaded with
-the register reset values before any reload is served.
+Outputs at the assertion
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-After both resets at power-up the active configuration equals the register
-reset values.
+``rst_n`` clears ``rec_valid``, ``mbist_done`` and ``mbist_fail``, and
+``ctl_rst_n`` clears ``cfg_ack`` and ``cfg_rdata``, as soon as the pin falls.
+The fall can come at any phase of the neighbour's clock, so the neighbour may
+take either level at its next edge. The chip must therefore do one of the
+following for each link:
+
+- reset the neighbour's side of the link from the same reset as the block
+  (the burst demodulator's record input with ``rst_n``, the register
+  requester with ``ctl_rst_n``);
+- have the neighbour ignore the link while the block's reset pin is low
+  (``rec_valid`` and ``rec_data``, ``mbist_done`` and ``mbist_fail``, or
+  ``cfg_ack`` and ``cfg_rdata``).
+
+We keep the asynchronous clear and do not make these outputs fall on a clock
+edge. An output that fell only at the next edge would still be high at that
+edge, and the demodulator could take a record, or the requester an
+acknowledge, from logic that is already in reset. The record or access in
+progress is lost in both cases.
+
+Committed set across resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed set has no reset of its own. It returns to the register reset
+values only when both domains have been in reset at the same time, as at
+power-up. The ``ctl_clk`` domain then loads the reset values as the committed
+set when it leaves reset, before it serves any reload, and the ``clk`` domain
+makes them active. A reset of one domain alone never changes the committed
+set, whatever the other domain does before or after it, so every ``clk``
+reload after ``rst_n`` delivers the last set committed. A search that waits
+for that reload (``acq_req`` high during or after ``rst_n``) starts on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resets
+     - active set after them
+   * - ``rst_n`` alone
+     - the last committed set, made active by the reload
+   * - ``ctl_rst_n`` alone
+     - unchanged, with no reload; a later reload gets the last committed set
+   * - ``ctl_rst_n`` ends, and ``rst_n`` falls just after the ``ctl_clk``
+       domain has left reset
+     - the last committed set, made active by the reload
+   * - ``ctl_rst_n`` falls and ends while the ``clk`` domain waits for its
+       reload after ``rst_n``
+     - the last committed set; the reload waits for the ``ctl_clk`` domain
+       and runs when it has left reset
+   * - ``ctl_rst_n`` after CLK_READY reads 1 again
+     - the last committed set, already active; the search goes on
+   * - both domains in reset at the same time, released in any order
+     - the register reset values
+   * - one pin falls at the clock edge at which the other domain leaves reset
+     - either of the two; the order is free
+
+The bench run ``clk_reset`` covers ``rst_n`` alone and the three orders of
+``ctl_rst_n`` around its reload. ``ctl_reset`` covers ``ctl_rst_n`` alone and
+both resets together, through the synchronizers and in test mode.
 
 Memory BIST
 -----------
@@ -587,6 +666,13 @@ Requests that meet
    * - ``ctl_rst_n`` during a register access
      - ``cfg_ack`` falls at once; a ``cfg_req`` still high at the end of the reset is
        served again at the seventh edge
+   * - ``rst_n`` and ``ctl_rst_n``, never in reset at the same time
+     - the committed set is kept in any order, and the reload after ``rst_n``
+       makes the last committed set active (see "Resets")
+   * - ``rst_n`` and ``ctl_rst_n`` in reset at the same time
+     - the committed and the active set take the register reset values
+   * - ``ctl_rst_n`` during the reload after ``rst_n``
+     - the reload waits for the ``ctl_clk`` domain and carries the last committed set
    * - read of registers 0x10 to 0x15 at the edge of a snapshot refresh
      - the value before the refresh; each register read comes from one snapshot
    * - status read and a record on the link

@@ -79,6 +79,80 @@ placed database; nothing of them is committed except the cases in
      - ``buffer3 mbist_fail 1 fail bits 0000001000 expected 0000010000 ...
        FAIL``, ``MBIST FAIL``; ``mbist_fail stays low with a planted
        fault``, ``MBIST FAIL``; ``no netlist /nonexistent/6_final.v``
+   * - ``tools/tap_currents.py``
+     - run release's grid analysis with the segments at the third VDD
+       landing removed, with one segment current replaced by text, and with
+       the power figure raised by 5% (``tests/cases/tap_currents_bad_ir.py``),
+       and a run folder that does not exist
+     - ``FAIL tap 3 of VDD at x = 1879.820 um: no segment crosses its
+       landing``, ``FAIL VDD taps carry 94.711 mA, -21.038% off the rail's
+       119.945 mA (at most 0.5%)``, ``TAP CURRENTS FAIL`` (exit 1);
+       ``...VDD.current.csv:11: unparsed line`` (exit 1); ``FAIL VDD taps
+       carry 119.942 mA, -4.764% off the rail's 125.942 mA``, ``TAP
+       CURRENTS FAIL``; and ``.../report.json not found`` (exit 1). No table
+       was left behind. On run release itself, ``TAP CURRENTS PASS`` with
+       the taps -0.002% (VDD) and +0.009% (VSS) from the rail's 119.945 mA
+   * - ``tools/handoff_check.sh`` (hand-off SDCs in a bare session)
+     - ``tests/cases/handoff_unknown_port_slow.sdc``, whose sample delays
+       name a port ``smp_valid`` that the block does not have, and
+       ``tests/cases/handoff_sourced_helper_slow.sdc``, which sources the
+       sign-off helper, both against the slow view of run release
+     - ``Warning 366: handoff_unknown_port_slow.sdc line 5, port
+       'smp_valid' not found.``, ``FAIL 744 port delays missing ...``,
+       ``FAIL handoff_unknown_port_slow: exit 1, 2 warnings while reading
+       the SDC``; ``FAIL handoff_sourced_helper_slow.sdc:2 reads another
+       file``; ``HANDOFF CHECK FAIL: 2 of 2 SDCs`` (exit 1). A bus pattern
+       that matches nothing (``smp_x[*]``) stops OpenSTA with ``Error:
+       stoi``, which fails the session too. The nine hand-off SDCs of run
+       release: ``HANDOFF CHECK PASS: 9 SDCs``, 197 ports each
+   * - ``tools/pin_loads.py``
+     - the slow and fast views of run release, and
+       ``tests/cases/pin_loads_large_input.lib`` (one input of 30.4 fF)
+     - ``FAIL build/views/griffon_bre_slow.lib: output scan_out[11] 664.5
+       fF, limit 10.0 fF``, ``... input scan_in[8] 480.5 fF ...``, ``...
+       input mbist_en 342.6 fF ...``, ``PIN LOADS FAIL: 281 pins over their
+       limit`` (exit 1); ``FAIL tests/cases/pin_loads_large_input.lib: input
+       smp_i[0] 30.4 fF, limit 10.0 fF`` (exit 1); a view path that does not
+       exist, ``No such file or directory`` (exit 1)
+   * - ``tools/port_timing.tcl`` (timed with the hand-off SDCs)
+     - the functional hand-off SDC of run release's slow corner with the
+       ``clk`` mean taken as 9.0 ns in every input delay
+       (``tests/cases/port_timing_late_mean.sdc``, given as
+       ``PORT_TIMING_SDC``)
+     - ``smp_i[0] input -4.250``, ``FAIL 33 port slacks below 0 in mode
+       func at the slow corner``, ``PORT TIMING FAIL`` (exit 1); with the
+       SDCs as written, ``PORT TIMING PASS`` in every mode at slow and fast
+   * - ``tools/port_slack.py``
+     - a sign-off folder without timing reports
+     - ``port_slack: 0 timing facts of sign-off for func at slow under
+       build/signoff/griffon_bre/timing`` (exit 1), which also fails
+       ``make port-timing``
+   * - ``tools/extract.tcl`` (``make parasitics``)
+     - ``tests/cases/extract_cut_without_resistance.lef`` as the technology
+       LEF and a rules path that does not exist, on run base_eco's database;
+       through ``make parasitics``, an empty ``6_final.odb``, its first
+       100,000 bytes only, and a variant without a database
+     - ``FAIL no resistance of cut layer Via3 in
+       tests/cases/extract_cut_without_resistance.lef``, ``EXTRACT FAIL``
+       (exit 1); ``FAIL /nonexistent/rcx_patterns.rules not found or
+       empty``, ``EXTRACT FAIL``; ``FAIL .../6_final.odb not found or
+       empty`` and ``ORD-0054 ... odb file ... is invalid`` followed by a
+       segmentation fault, each ending in make's ``Error 1``; and ``No rule
+       to make target .../parasitics/slow.spef`` (exit 2). No SPEF was left
+       behind. On run base_eco itself, ``EXTRACT PASS`` at each corner
+   * - ``tools/check_floorplan.tcl`` (spare cells, port cells, pin
+       registers, chain ends)
+     - the placed database of trial spares-b changed by
+       ``tests/cases/check_floorplan_spares_and_ports.tcl``: spare groups
+       removed from the history row and branches 3 to 5, multiplexers
+       removed from a west group, single spares unfixed, not dont_touch,
+       unclocked, untied, renamed or moved, a port buffer and a pin
+       register moved away from their pins, a chain's first flop moved
+     - 19 failures, one for each change, among them ``input8632 stands
+       310 um from pin cfg_req``, ``pin register smp_i_q[0] stands 514
+       um``, ``chain 3 starts 3592 um from scan_in``, ``section history has
+       0 spare groups`` and ``spares take 0.73%``; the unchanged database
+       passes
 
 The bench's own checks were seen to fail on planted faults in a behavioural
 stand-in of the top (18 faults, each failing its run), and the sign-off

@@ -190,6 +190,36 @@ named is the one the figure was read with.
      - 0 router markers, 0 antenna violations; sign-off drc clean, the kit's extra rules included
      - 1,307,890 um2, 60%
      - ``signoff_2_closing.rst``
+   * - ecut_eco
+     - ``make eco`` (4 threads) on a copy of run base with the per-corner extraction of ``tools/extract.tcl``
+     - ECO, GDS; its own extraction timed at slow and fast
+     - +0.049 (func, own extraction)
+     - 0
+     - +0.022
+     - not run (incremental)
+     - 0 router markers, 0 antenna violations; sign-off drc not run
+     - not read
+     - ``parasitics_1_cut_resistance.rst``
+   * - spares-a
+     - port buffers at the pins, spare cells and the scan chains in bands (8 threads)
+     - global route
+     - -0.113 (flow SDC)
+     - -1.16
+     - -0.027
+     - 0
+     - not routed
+     - 2,125,316 um2, 61%
+     - ``spares_1_spare_cells_and_port_cells.rst``
+   * - spares-b
+     - as spares-a, with the input pin registers at their pins (4 threads to the tree, 12 after)
+     - global route
+     - -0.42 (flow SDC)
+     - -3.05
+     - -0.021
+     - 0
+     - not routed
+     - 2,128,379 um2, 61%
+     - ``spares_1_spare_cells_and_port_cells.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size
 and floorplan". The checks that the project writes were each run once on a

@@ -34,6 +34,7 @@ case $suite in
     ;;
   signoff)
     step signoff signoff run signoff/griffon_bre.toml -D variant=$variant -j 8 "${record[@]}"
+    step tap-currents make tap-currents
     step xprop tests/xprop/run.sh build/xprop
     step scan-shift tests/scan/run.sh $results/6_final.v build/scan
     step mbist tests/mbist/run.sh $results/6_final.v build/mbist
@@ -44,6 +45,8 @@ case $suite in
     step floorplan make floorplan-check
     step views make views
     step port-timing make port-timing
+    step handoff-sdc tools/handoff_check.sh build/views build/handoff_check
+    step pin-loads python3 tools/pin_loads.py build/views/griffon_bre_slow.lib build/views/griffon_bre_fast.lib
     ;;
   *)
     echo "unknown suite $suite"

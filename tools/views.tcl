@@ -5,7 +5,7 @@ proc stop {message} {
 }
 
 # INPUTS
-foreach name {VIEWS_ODB VIEWS_SDC VIEWS_SPEF VIEWS_CORNER VIEWS_LIBS VIEWS_DIR} {
+foreach name {VIEWS_ODB VIEWS_SDC VIEWS_TRANSITIONS VIEWS_DERATES VIEWS_SPEF VIEWS_CORNER VIEWS_LIBS VIEWS_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
@@ -14,7 +14,7 @@ set corner $::env(VIEWS_CORNER)
 if {$corner ni {slow typ fast}} {
   stop "VIEWS_CORNER is $corner, not slow, typ or fast"
 }
-foreach name {VIEWS_ODB VIEWS_SDC VIEWS_SPEF} {
+foreach name {VIEWS_ODB VIEWS_SDC VIEWS_TRANSITIONS VIEWS_DERATES VIEWS_SPEF} {
   if {![file exists $::env($name)]} {
     stop "$::env($name) not found"
   }
@@ -35,7 +35,9 @@ read_db $::env(VIEWS_ODB)
 
 # CONSTRAINTS AND PARASITICS
 # write_timing_model counts a port's driving cell into every arc from that port, the clock's
-# too, and the chip times its own drivers, so the constraints must set none.
+# too, and the chip times its own drivers, so the constraints must set none. Each input gets
+# instead the transition that the SDC's sg13g2_buf_4 gives at its pin, which moves the clock
+# tree's delays and the arcs behind the pin.
 set constraints [open $::env(VIEWS_SDC)]
 set text [read $constraints]
 close $constraints
@@ -43,21 +45,73 @@ if {[string first set_driving_cell $text] >= 0} {
   stop "[file tail $::env(VIEWS_SDC)] sets a driving cell"
 }
 read_sdc $::env(VIEWS_SDC)
+read_sdc $::env(VIEWS_TRANSITIONS)
+sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(VIEWS_SPEF)] 1]
 read_spef $::env(VIEWS_SPEF)
+sta::set_path_divider /
 set_propagated_clock [all_clocks]
 
-# MEAN CLOCK ARRIVALS
-# The port budgets count from each clock's mean arrival at the registers, which the timing
-# view does not hold, so it is written beside it for the port timing of the views.
-source [file join [file dirname [info script]] .. flow clock_gates.tcl]
-set means [open $::env(VIEWS_DIR)/griffon_bre_${corner}_clock_means.txt w]
-foreach clock {clk ctl_clk} {
-  puts $means [format "%s %.3f" $clock [mean_arrival [all_registers -clock [get_clocks $clock] -clock_pins]]]
-}
-close $means
-
 # TIMING VIEW
-write_timing_model -library_name griffon_bre_$corner $::env(VIEWS_DIR)/griffon_bre_$corner.lib
+set library $::env(VIEWS_DIR)/griffon_bre_$corner.lib
+write_timing_model -library_name griffon_bre_$corner $library
+
+# DERATE SHARE OF THE INPUT CHECKS
+# write_timing_model leaves the derates out, so each input's setup and hold checks take the
+# share of the slack that the derates cost its worst path to that clock, as the hand-off
+# generator measured it in the same corner.
+set shares {}
+set stream [open $::env(VIEWS_DERATES)]
+foreach line [split [read $stream] \n] {
+  if {![llength $line]} continue
+  if {[llength $line] != 4 || [lindex $line 2] ni {max min} || ![string is double -strict [lindex $line 3]]} {
+    stop "unparsed line of [file tail $::env(VIEWS_DERATES)]: $line"
+  }
+  lassign $line port clock side share
+  dict set shares [list $port $clock $side] $share
+}
+close $stream
+
+set stream [open $library]
+set lines [split [read $stream] \n]
+close $stream
+set pin ""
+set related ""
+set type ""
+set adjusted {}
+set text {}
+foreach line $lines {
+  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+    set pin $name
+    set related ""
+    set type ""
+  }
+  if {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+    set related ""
+    set type ""
+  }
+  regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related
+  regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type
+  set side [expr {[regexp {^(setup|recovery)_} $type] ? "max" : [regexp {^(hold|removal)_} $type] ? "min" : ""}]
+  if {$side ne "" && [regexp {^(\s*values\s*\(\s*")([^"]*)("\s*\)\s*;.*)$} $line -> head numbers tail]} {
+    set key [list $pin $related $side]
+    if {[dict exists $shares $key]} {
+      set share [dict get $shares $key]
+      set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $share}]}] ,]
+      set line $head$numbers$tail
+      dict set adjusted $key 1
+    }
+  }
+  lappend text $line
+}
+foreach key [dict keys $shares] {
+  if {![dict exists $adjusted $key]} {
+    stop "[file tail $library] has no [lindex $key 2] check of [lindex $key 0] against [lindex $key 1] for its derate share"
+  }
+}
+set stream [open $library w]
+puts -nonewline $stream [join $text \n]
+close $stream
+puts "derate share added to [dict size $adjusted] of [dict size $shares] input checks by port, clock and side"
 
 # ABSTRACT AND NETLIST
 # The netlist keeps the antenna diodes, which the SPEF and the GDS hold, and leaves out only

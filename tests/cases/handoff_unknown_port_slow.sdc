@@ -1,0 +1,6 @@
+create_clock -name clk -period 7.299 [get_ports {clk}]
+create_clock -name ctl_clk -period 20.0 [get_ports {ctl_clk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_input_delay -clock clk -max 5.060 [get_ports {smp_i[*] smp_valid acq_req rec_ready mbist_en}]
+set_input_delay -clock clk -min 2.160 [get_ports {smp_i[*] smp_valid acq_req rec_ready mbist_en}]

@@ -17,19 +17,45 @@ south edge with the central channel for the record pins, and the Metal5
 wires (yellow) that cross the columns. `runs/griffon_bre_placed.png` shows
 the placement of run b6 (`make picture`).
 
-## Release 1.0
+## Status
 
-Release 1.0 is the design at commit 0d0f130. Its figures come from run
-release (`runs/signoff_2_closing.rst`): `SIGNOFF_RECORD=1 make signoff` in a
-clean checkout of 0d0f130 with an empty build folder, which built synthesis
-to GDS, ran the ECO stage and then the whole `signoff run` and the project's
-scripts. It printed SIGNOFF PASS for griffon_bre and `signoff: 11 passed, 0
-failed`. `signoff run signoff/griffon_bre.toml --release` on the same
-database also printed SIGNOFF PASS, with `signoff/pending` empty. The
-commits after 0d0f130 change only this README, the documents in `doc/` and
-the run records in `runs/`. The tag `v1.0` marks 0d0f130.
+Release 1.0 is the design at commit 0d0f130, signed off in run release
+(`runs/signoff_2_closing.rst`): `SIGNOFF_RECORD=1 make signoff` in a clean
+checkout of 0d0f130 with an empty build folder built synthesis to GDS, ran
+the ECO stage and then the whole `signoff run` and the project's scripts. It
+printed SIGNOFF PASS for griffon_bre and `signoff: 11 passed, 0 failed`, and
+`signoff run signoff/griffon_bre.toml --release` on the same database also
+printed SIGNOFF PASS with `signoff/pending` empty. The commits that follow
+0d0f130 up to 2aaab8e change only this README, `doc/` and `runs/`.
 
-| target | specification | measured in run release | from |
+Release 1.1 is in progress on main and is not signed off. It keeps the
+design and the targets of 1.0 and changes what a chip team receives:
+
+- the register file keeps the committed configuration across a reset of
+  either domain alone, so every reload after `rst_n` delivers the last
+  committed set (the RTL change, found by the bench's new reset orders)
+- each corner's parasitics are extracted from the final database by `make
+  parasitics`, and the ECO, the clock and SRAM scripts and the views read
+  them
+- hand-off SDCs for each mode and corner with plain port delays, made by
+  `tools/handoff_sdc.tcl` and read alone in a bare timing session
+- one mean clock arrival for each clock and corner in the SDCs, the views and
+  the notes, and the port timing of the views with the 5% derates, beside
+  sign-off's port slack (`runs/views_1_port_slack.rst`)
+- every port's buffer or input register at its pin, the scan chains in
+  bands that start and end at the west end, and 44 groups of spare cells
+  over every section (`runs/spares_1_spare_cells_and_port_cells.rst`)
+- pin loads that the chip can count on, held on the views by
+  `tools/pin_loads.py`, and the current through each supply tap (`make
+  tap-currents`)
+
+The release run, one `make signoff` from a clean checkout of the release
+commit, has not been made. The layout changes have been run as trials only
+(spares-a and spares-b in `runs/runs.rst`), so the figures in the table
+below are still those of run release at commit 0d0f130, except where a row
+names another run.
+
+| target | specification | measured in run release (commit 0d0f130) | from |
 |---|---|---|---|
 | main clock, every mode | 7.299 ns (137 MHz) | setup +0.049 ns (slow corner, func and mbist), hold +0.022 ns (fast corner) | signoff `slack` |
 | lock record latency | at most 15 cycles | 14 cycles | bench `workload` in signoff |
@@ -52,57 +78,84 @@ the run records in `runs/`. The tag `v1.0` marks 0d0f130.
 | mutants | 85% of 30, 70% of 20 | 90% and 80% | signoff `mutants` |
 | memory BIST | every macro covered on the final netlist | a fault in each of the ten macros flagged by `mbist_fail` and its own status bit; the fault-free run passes | `tests/mbist/run.sh` |
 
+Figures of release 1.1's scripts on run release's database (commit of this
+README):
+
+| figure | before | after | from |
+|---|---|---|---|
+| slow and fast parasitics | the flow's nominal SPEF with `C_UNIT` 1.12 and 0.88 | extracted again per corner, equal to sign-off's to 1e-5 of each net's capacitance | `runs/parasitics_1_cut_resistance.rst` |
+| SRAM read path, slow (`make macro`) | +0.114 ns on the nominal SPEF | +0.049 ns on the slow SPEF | same |
+| SRAM input hold, fast | +0.117 ns | +0.087 ns | same |
+| `clk` mean in the views, slow and fast | 1.925 and 0.873 ns | 2.160 and 0.943 ns, as sign-off's | `doc/integration.rst`, "Clocks" |
+| tap current at 1.25 times the virus power | not given | 27.4 to 32.8 mA a tap | `doc/integration.rst`, "Supply" |
+
 Closed:
 
 - specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
-  (`doc/design_review.rst`, DR-1 to DR-17)
+  (`doc/design_review.rst`, DR-1 to DR-17 and HR-1 to HR-7)
 - RTL of every unit at full size, and the bench with its bit-exact reference
-  model: all runs pass on the RTL and on the synthesised and final netlists
-  (gatesim)
-- coverage and mutant bars on the RTL
-- the final netlist against the RTL (`rtl`) and against the synthesised one
-  (`equiv`), clock-domain crossings, structure
-- one `make signoff` from a clean checkout: synthesis to GDS, the ECO stage
-  on its own extraction, sign-off and the project's scripts
-- setup and hold in func, shift and mbist at every corner
-- slew, capacitance and fanout on the routed parasitics
-  (`runs/eco_2_long_nets.rst`)
-- clock skew, after the clock buffers that stood across a column from their
-  loads were moved and the gated branches balanced
-  (`runs/cts_4_columns_and_gates.rst`)
-- static IR drop on both rails with the five taps per rail as the only
-  sources (`runs/ir_2_column_bridges.rst`)
-- DRC, LVS, routing, antenna, grid, macros, power, clocks, constraints
-- SRAM input hold and read paths (`make macro`), the scan shift through all
-  16 chains (`tests/scan/run.sh`), the four-state reset check, the memory
-  BIST of every macro on the final netlist (`runs/mbist_1_final_netlist.rst`)
-- the hand-off views (`make views`) and their port timing in a chip top of
-  one instance (`make port-timing`), and the integration notes
-  (`doc/integration.rst`)
+  model: all runs pass on the RTL; on the synthesised and final netlists
+  (gatesim) in run release
+- coverage and mutant bars on the RTL (99.6% and 99.2%, mutants 86.7% and
+  80% on the RTL of release 1.1)
+- the reset orders: `rst_n` alone, `ctl_rst_n` alone, both, and `ctl_rst_n`
+  released before, during and after the `clk` reload (bench run
+  `clk_reset` and `ctl_reset`, on the RTL)
+- for release 1.0 (run release): one `make signoff` from a clean checkout,
+  setup and hold in func, shift and mbist at every corner, slew,
+  capacitance and fanout, clock skew and insertion, static IR drop with the
+  five taps per rail as the only sources, DRC, LVS, routing, antenna, grid,
+  macros, power, clocks, constraints, SRAM input hold and read paths, the
+  scan shift through all 16 chains, the four-state reset check, the memory
+  BIST of every macro on the final netlist, the views and their port timing
+- the per-corner extraction, the hand-off SDCs and their bare-session
+  check, the single clock mean, the views' port slack beside sign-off's, the
+  pin-load check and the tap currents, each run on run release's database
+- the port cells, chain ends and spare cells in the flow, held at placement
+  by `tools/check_floorplan.tcl` in CI
 
 Open:
 
+- release 1.1 is not signed off: the release run has not been made, so
+  gatesim, equiv, rtl and crossings have not seen the register file's new
+  flag or the spare cells, and no routed database has the port cells and
+  spares with an ECO, views, DRC or LVS
+- trial spares-b reads -0.42 ns (flow SDC) at global route, against -0.24 ns
+  for run base at the same stage, on a path inside branch 0
+  (`phase_gen.phase[2]` to `derotator.cosine[8]`); its cause has not been
+  traced
+- the views of run release fail `tools/pin_loads.py` (281 pins over their
+  limits, up to 664.5 fF on `scan_out[11]`), which the port cells are meant
+  to correct; that is seen only on the next routed database
+- the block takes 1.95% of the 2% of IR drop at 1.25 times the virus power,
+  measured from the taps, which leaves 0.56 mV on VDD for the chip's trunks
+  and TopVia2 landings; four or five cuts a tap already drop 14 to 17 mV by
+  the LEF's cut resistance (`doc/integration.rst`, "IR share")
 - margins that are thin: IR drop on VDD is 18.8 mV against 19.2 mV, setup
   +0.049 ns at branch 2's buffer read, hold +0.022 ns at the fast corner
 - the size, 1.9 times the plan's estimate of about 32,000 cells
   (`doc/plan.rst`, "Size and floorplan")
 - the SRAMs inside, which DRC and LVS take as black boxes, their timing
   models and the typical-only figures (power, IR), which are estimates
-  (`doc/integration.rst`, "Views")
-- the constraints source `/opt/signoff/sdc.tcl`, which the mode SDCs read
-  from the machine's sign-off installation
-- a `ctl_rst_n` that falls during a configuration reload while the `clk`
-  domain is not ready: the two cycles before the `clk` side sees the
-  control domain gone have not been analysed
-- `mbist_en` presents 342.6 fF in the slow Liberty view of run release,
-  high for a pin that feeds one input buffer in the netlist. The cause has
-  not been looked into.
-- the port timing of the views counts from the clock means written beside
-  them (`clk` 1.925 ns at the slow corner), which are lower than sign-off's
-  (2.160 ns), since the views carry no driving cell on the clock ports and no
-  derate; the share of each was not measured
+  (`doc/integration.rst`, "Estimates")
+- the hand-off SDCs count input and output delays from the mean clock
+  arrival, where sign-off counts an input's maximum and an output's setup
+  from its reference register's late arrival, so they are up to 0.108 ns
+  (`clk`) and 0.034 ns (`ctl_clk`) less strict on inputs at the slow corner
+  than sign-off
+- the reset bounds (`set_max_delay -ignore_clock_latency` from `rst_n` and
+  `ctl_rst_n`) can be checked only by sign-off, since the views fold the
+  clock latency into one arc for every mode
+- the mode SDCs for sign-off still read `/opt/signoff/sdc.tcl` from the
+  machine's sign-off installation; the hand-off SDCs read no file
+- the changes of `test_mode`, `scan_en` and `mbist_en` are timed in no mode
 - the ECO has no sign-off configuration of its own with a `[frozen]`
   table, which an ECO after the release would need
+- the premise that the flow's extraction used the platform's cut
+  resistances did not hold: OpenRCX takes each via's resistance from its LEF
+  definition, so the new extraction equals the old one net for net, and
+  only the clock and SRAM scripts' figures moved (they had read the nominal
+  SPEF at both corners)
 
 Mutants that survive the bench (the bars are met), each with the reason
 that no input tells it apart from the design, read from the RTL and not
@@ -127,6 +180,13 @@ proved:
   when a window starts (at least 128 positions apart) or a search's warmup
   ends, never in the ten steps after `win_first` in which the history reads
   them, so outside those steps only an idle macro's address changes
+- the register file's `decide` held at 1 in `reload_defaults` (new with
+  release 1.1): once both domains have been in reset, the mutant loads the
+  reset values as the committed set during the `ctl_clk` reset instead of
+  at the decision after it. The set is the same, and only the cycle at which
+  the reload ends moves, when both resets meet a commit handshake. The
+  specification does not fix that cycle, so no check written from it tells
+  the two apart. The "all" score is 86.7% with it, against a bar of 85%.
 
 ## Use
 
@@ -149,18 +209,22 @@ corner), the four-state check, the scan shift simulation through all 16
 chains (`tests/scan/run.sh`), the memory BIST of each macro on the final
 netlist (`tests/mbist/run.sh`), the clock script at both corners (`make
 clock`), the SRAM interface script at both corners (`make macro`), the
-floorplan check, the hand-off views (`make views`: GDS, LEF with antenna data
-on its pins, Liberty at the slow, typical and fast corners from each corner's
-own parasitics, netlist, SPEF per corner and the mode SDCs in `build/views`)
-and the port timing of the views in a chip top of one instance (`make
-port-timing`). Every step runs even when an earlier one fails, and it prints
+floorplan check, the tap currents (`make tap-currents`), the hand-off views
+(`make views`: GDS, LEF with antenna data on its pins, Liberty at the slow,
+typical and fast corners from each corner's own parasitics, netlist, SPEF
+per corner and the hand-off SDCs for each mode and corner in
+`build/views`), the port timing of the views in a chip top of one instance
+beside sign-off's port slack (`make port-timing`), the hand-off SDCs read
+alone in a bare OpenSTA session (`tools/handoff_check.sh`) and the pin
+loads of the views (`tools/pin_loads.py`). Every step runs even when an earlier one fails, and it prints
 `signoff: N passed, N failed` last. `SIGNOFF_RECORD=1` records the figures
 in `runs/signoff.csv`. `FLOW_VARIANT` selects another build folder.
 
 `make eco` repairs the routed database of `FLOW_VARIANT` (the gated clock
 branches, nets still over a slew or capacitance limit, fanout, setup and
 hold) on its own extraction at the slow and fast corners (`make
-parasitics`) into the variant `FLOW_VARIANT_eco`, and finishes it to GDS
+parasitics`, `tools/extract.tcl`: the kit's rules and the technology LEF's
+cut resistances, capacitance times 1.12 at slow and 0.88 at fast) into the variant `FLOW_VARIANT_eco`, and finishes it to GDS
 (`flow/eco.tcl`).
 
 Build products go to `build/`, which may be a link to a larger disk.
