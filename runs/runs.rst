@@ -211,14 +211,14 @@ named is the one the figure was read with.
      - 2,125,316 um2, 61%
      - ``spares_1_spare_cells_and_port_cells.rst``
    * - spares-b
-     - as spares-a, with the input pin registers at their pins (4 threads to the tree, 12 after)
-     - global route
-     - -0.42 (flow SDC)
-     - -3.05
-     - -0.021
+     - 7a4169c with the RTL of 9edc21f (4 threads to the tree, 12 after)
+     - detailed route, fill, final report, views; no ECO
+     - -0.133 (func, own extraction); -0.42 at global route (flow SDC)
+     - not read
+     - -0.002
      - 0
-     - not routed
-     - 2,128,379 um2, 61%
+     - 0 router markers, 0 antenna violations; sign-off drc not run
+     - 1,331,370 um2, 61%
      - ``spares_1_spare_cells_and_port_cells.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size

@@ -187,6 +187,61 @@ ECO's hold repair.
 Structure in sign-off (``--only structure``) passed on a placed database
 with the spares (6 of 6 items), with no listed case.
 
-Not run: detailed routing, fill, antenna repair, DRC and LVS, the ECO on a
-database with spares, the views and their pin loads, gate simulation, scan
-shift simulation, memory BIST and equivalence on a netlist with spares.
+Spares-b routed
+---------------
+
+Spares-b was then taken from its clock tree database through global route,
+detailed route, antenna repair, fill and the final report on 12 threads,
+with the scripts of commit 7a4169c (global route 37 min, detailed route with
+two antenna rounds 64 min). Global route ended without overflow (28.8% of
+the resources), and detailed routing with 0 violations and 0 antenna
+violations. Its parasitics were then extracted with ``make parasitics``, and
+each mode's sign-off SDC was read on them in one session a corner, before
+any ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - spares-b, routed
+     - run base, routed (before its ECO)
+   * - flow's final report (flow SDC, nominal SPEF)
+     - -0.07 ns, TNS -0.14 ns
+     - not read
+   * - setup, func and mbist, slow
+     - -0.133 ns (``nco/spacing_sum[24]`` D)
+     - -0.052 ns
+   * - setup, shift, slow
+     - -0.052 ns (recovery at ``RESET_B`` of the reset tree)
+     - not read
+   * - hold, func, fast
+     - -0.002 ns (``branches[5].branch/buffer.sram/A_ADDR[0]``)
+     - -0.085 ns
+   * - standard-cell area, utilization
+     - 1,331,370 um2, 61%
+     - 1,307,890 um2 after the ECO, 60%
+
+Both setup misses and the hold miss are of the size that the ECO stage
+repaired on run base. The NCO's ``spacing_sum`` adder stands in the centre,
+beside the sample pin registers and the centre's spare groups, and was not
+traced further.
+
+``make views`` on this database wrote the views and the nine hand-off SDCs,
+and ``tools/handoff_check.sh`` read them alone (``HANDOFF CHECK PASS: 9
+SDCs``). ``tools/pin_loads.py`` failed on 11 pins::
+
+   FAIL .../griffon_bre_slow.lib: input clk 149.1 fF, limit 25.0 fF
+   FAIL .../griffon_bre_slow.lib: input ctl_clk 61.2 fF, limit 25.0 fF
+   FAIL .../griffon_bre_slow.lib: input smp_i[3] 13.1 fF, limit 10.0 fF
+   .../griffon_bre_slow.lib: 199 pins, largest input smp_i[3] 13.1 fF, largest output rec_data[57] 9.1 fF
+   PIN LOADS FAIL: 11 pins over their limit
+
+Every data pin came down from up to 664.5 fF in run release to at most
+13.1 fF, and every output to at most 9.1 fF. The two clock pins have no
+port buffer: their first clock buffers are not placed at the pins, which
+this change does not cover, and five sample inputs stand 0.2 to 3.1 fF
+over the 10 fF limit.
+
+Not run: the ECO on a database with spares, sign-off's DRC and LVS, the
+port timing of these views, gate simulation, scan shift simulation, memory
+BIST and equivalence on a netlist with spares.

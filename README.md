@@ -50,10 +50,11 @@ design and the targets of 1.0 and changes what a chip team receives:
   tap-currents`)
 
 The release run, one `make signoff` from a clean checkout of the release
-commit, has not been made. The layout changes have been run as trials only
-(spares-a and spares-b in `runs/runs.rst`), so the figures in the table
-below are still those of run release at commit 0d0f130, except where a row
-names another run.
+commit, has not been made. The layout changes have been run as trials only:
+spares-b (`runs/runs.rst`) was routed with 0 router markers and 0 antenna
+violations, without an ECO, and its views were written. The figures in the
+table below are therefore still those of run release at commit 0d0f130,
+except where a row names another run.
 
 | target | specification | measured in run release (commit 0d0f130) | from |
 |---|---|---|---|
@@ -120,13 +121,17 @@ Open:
   gatesim, equiv, rtl and crossings have not seen the register file's new
   flag or the spare cells, and no routed database has the port cells and
   spares with an ECO, views, DRC or LVS
-- trial spares-b reads -0.42 ns (flow SDC) at global route, against -0.24 ns
-  for run base at the same stage, on a path inside branch 0
-  (`phase_gen.phase[2]` to `derotator.cosine[8]`); its cause has not been
-  traced
-- the views of run release fail `tools/pin_loads.py` (281 pins over their
-  limits, up to 664.5 fF on `scan_out[11]`), which the port cells are meant
-  to correct; that is seen only on the next routed database
+- trial spares-b (the flow of 7a4169c, routed without an ECO) reads setup
+  -0.133 ns in func and mbist at the slow corner (the NCO's `spacing_sum`
+  adder in the centre), -0.052 ns in shift (reset recovery) and hold -0.002
+  ns at the fast corner, on its own extraction; run base read -0.052 ns and
+  -0.085 ns at the same point, which its ECO repaired. The NCO path has not
+  been traced
+- pin loads on the views of trial spares-b: every data pin is at most 13.1
+  fF (up to 664.5 fF in run release) and every output at most 9.1 fF, but
+  `tools/pin_loads.py` still fails on 11 pins: `clk` 149.1 fF and `ctl_clk`
+  61.2 fF, whose first clock buffers are not placed at the pins, and five
+  sample inputs 0.2 to 3.1 fF over the 10 fF limit
 - the block takes 1.95% of the 2% of IR drop at 1.25 times the virus power,
   measured from the taps, which leaves 0.56 mV on VDD for the chip's trunks
   and TopVia2 landings; four or five cuts a tap already drop 14 to 17 mV by
