@@ -242,6 +242,14 @@ port buffer: their first clock buffers are not placed at the pins, which
 this change does not cover, and five sample inputs stand 0.2 to 3.1 fF
 over the 10 fF limit.
 
-Not run: the ECO on a database with spares, sign-off's DRC and LVS, the
-port timing of these views, gate simulation, scan shift simulation, memory
-BIST and equivalence on a netlist with spares.
+On the same database, ``signoff run --only crossings,structure`` and
+``--only gatesim`` (each with its own ``--out``) passed: structure 6 of 6,
+crossings 10 of 10 (the clk reset into the committed-set flag is listed and
+printed as not verified, scheme other), and gatesim 24 of 24 (every bench
+run on the synthesised and the final netlist, the reset orders included).
+``tests/scan/run.sh`` on its final netlist printed ``SCAN PASS`` for all 16
+chains (577 flops on each ``clk`` chain, 484 on the ``ctl_clk`` chain).
+
+Not run: the ECO on a database with spares, sign-off's DRC, LVS, equiv and
+rtl, the port timing of these views, and memory BIST on a netlist with
+spares.

@@ -117,10 +117,11 @@ Closed:
 
 Open:
 
-- release 1.1 is not signed off: the release run has not been made, so
-  gatesim, equiv, rtl and crossings have not seen the register file's new
-  flag or the spare cells, and no routed database has the port cells and
-  spares with an ECO, views, DRC or LVS
+- release 1.1 is not signed off: the release run has not been made. On
+  trial spares-b, which has the register file's new flag, the port cells and
+  the spares, sign-off's structure, crossings and gatesim and the scan shift
+  simulation passed; equiv, rtl, DRC, LVS, the ECO and the memory BIST have
+  not been run on such a netlist
 - trial spares-b (the flow of 7a4169c, routed without an ECO) reads setup
   -0.133 ns in func and mbist at the slow corner (the NCO's `spacing_sum`
   adder in the centre), -0.052 ns in shift (reset recovery) and hold -0.002
