@@ -248,7 +248,7 @@ crossings 10 of 10 (the clk reset into the committed-set flag is listed and
 printed as not verified, scheme other), and gatesim 24 of 24 (every bench
 run on the synthesised and the final netlist, the reset orders included).
 ``tests/scan/run.sh`` on its final netlist printed ``SCAN PASS`` for all 16
-chains (577 flops on each ``clk`` chain, 484 on the ``ctl_clk`` chain).
+chains (577 or 578 flops on each ``clk`` chain, 484 on the ``ctl_clk`` chain, 9,140 flops in all).
 
 Not run: the ECO on a database with spares, sign-off's DRC, LVS, equiv and
 rtl, the port timing of these views, and memory BIST on a netlist with
