@@ -6,18 +6,22 @@ foreach row [[ord::get_db_block] getRows] {
   set box [$row getBBox]
   lappend ::row_list [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] $row]
 }
-set ::taken {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} continue
-  set box [$inst getBBox]
-  set index 0
-  foreach entry $::row_list {
-    if {[lindex $entry 0] >= [$box yMin] && [lindex $entry 0] < [$box yMax]} {
-      dict lappend ::taken $index [list [$box xMin] [$box xMax]]
+# take_sites marks the sites of every cell with one of the given placement states as taken.
+proc take_sites {states} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock] || [$inst getPlacementStatus] ni $states} continue
+    set box [$inst getBBox]
+    set index 0
+    foreach entry $::row_list {
+      if {[lindex $entry 0] >= [$box yMin] && [lindex $entry 0] < [$box yMax]} {
+        dict lappend ::taken $index [list [$box xMin] [$box xMax]]
+      }
+      incr index
     }
-    incr index
   }
 }
+set ::taken {}
+take_sites {FIRM LOCKED FIXED}
 
 proc free_at {row_index x width} {
   if {![dict exists $::taken $row_index]} { return 1 }

@@ -3,6 +3,18 @@ set block [ord::get_db_block]
 # PORT BUFFERS
 buffer_ports
 
+# The pin registers were fixed at their edges before the pins existed, and they would hold
+# the sites at the pins: in trial spares-b the sample inputs' buffers stood 33 to 52 um from
+# their pins behind them. They give their sites up while the buffers are placed, and take the
+# free sites nearest their old places afterwards.
+set pin_registers {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [$inst getPlacementStatus] ne "FIRM"} continue
+  set box [$inst getBBox]
+  lappend pin_registers [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  $inst setPlacementStatus PLACED
+}
+
 source [file join [file dirname [info script]] free_sites.tcl]
 
 # BUFFERS AT THE PINS
@@ -11,11 +23,18 @@ source [file join [file dirname [info script]] free_sites.tcl]
 # placement only, because the resizer still sizes a fixed cell in place, where it could
 # overlap a fixed neighbour. After it, repair adds cells around them and legalization
 # moves them no further than the nearest free site.
+# The clock ports are left to the tree builder; the script that follows the tree gives
+# each clock pin a buffer of its own.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+if {[llength $clock_ports] != 2} { error "expected the two clock ports, found: $clock_ports" }
 set ::port_cells {}
 set farthest 0
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
   set box [$bterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -27,7 +46,16 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   set buffer [lindex $cells 0]
   if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
   lappend ::port_cells $buffer
+  # Repair leaves the port's own net alone, so that a hold delay goes behind the buffer
+  # rather than between the pin and it, as it did on 36 inputs of trial spares-b.
+  $net setDoNotTouch 1
   set farthest [expr {max($farthest, [place_near $buffer $pin_x $pin_y])}]
 }
 puts [format "Port buffers: %d placed at their pins, the farthest %.1f um away" [llength $::port_cells] [ord::dbu_to_microns $farthest]]
 
+set moved 0
+foreach entry $pin_registers {
+  lassign $entry register centre_x centre_y
+  set moved [expr {max($moved, [place_near $register $centre_x $centre_y])}]
+}
+puts [format "Pin registers: %d placed again beside the port buffers, the farthest %.1f um from its old place" [llength $pin_registers] [ord::dbu_to_microns $moved]]

@@ -78,6 +78,35 @@ foreach inst [$block getInsts] {
     [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
 }
 puts "Moved $moved clock buffers to the side of their loads"
+
+# CLOCK BUFFERS AT THE PINS
+# The tree builder puts its root buffer among the sinks, so a clock pin drives the wire to
+# it: in trial spares-b, clk saw 149.1 fF (two buf_16 inputs, the farther 880 um away) and
+# ctl_clk 61.2 fF. A buf_8 on the free site nearest each clock pin now takes the port's
+# loads, so that the pin sees its input and a short stub. Every register of that clock lies
+# behind it alike, so it adds to the insertion delay and nothing to the skew. It is fixed,
+# and neither it nor the pin's net is repaired.
+source [file join [file dirname [info script]] free_sites.tcl]
+take_sites PLACED
+foreach port {clk ctl_clk} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] { sta::find_pin [$iterm getName] }]
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name ${port}_pin_buffer -net_name ${port}_pin_tree
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} { error "$port drives [llength $iterms] pins after its pin buffer went in" }
+  set buffer [[lindex $iterms 0] getInst]
+  set distance [place_near $buffer $pin_x $pin_y]
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  puts [format "%s drives %d loads through %s, %.1f um from its pin" $port [llength $loads] [$buffer getName] [ord::dbu_to_microns $distance]]
+}
 detailed_placement
 
 # TIMING REPAIR

@@ -158,7 +158,8 @@ foreach bterm [$block getBTerms] {
 # PORT CELLS
 # The first cell behind every input pin and the last cell before every output pin stand at
 # the pin, so that no port net crosses the block, and so does a top-level register that
-# takes the pin through its buffer into D. The clock pins are left to the tree. The 67
+# takes the pin through its buffer into D. The clock pins get their buffers once the tree
+# stands, after this database; the pin-load check of the views holds them. The 67
 # south pins share a channel of rows 40 um wide, which puts their buffers up to 50 um away.
 set port_cell_reach 60.0
 proc pin_distance {bterm inst} {
