@@ -118,22 +118,29 @@ the next release run will show it.
 Port cells
 ~~~~~~~~~~
 
-Every signal pin but ``clk`` and ``ctl_clk`` has its own buffer standing at
-the pin, so the port's net inside the block is a stub of a few microns. An
-input buffer drives the wire to its registers, and an output buffer is
-driven from the block's last register over the block's own wiring. The
-flow inserts these buffers before global placement and puts each one on the
-free site nearest its pin, where it stays fixed while the other cells are
-placed. Repair may size it afterwards, and legalization moves it only as far
-as the nearest free site. The input registers of the samples, ``acq_req``
-and ``mbist_en`` stand beside their buffers, as the first stage of the
-pipeline, within 45 um of their pins. The 67 record and request pins on the
+Every signal pin has its own buffer standing at the pin, so the port's net
+inside the block is a stub of a few microns. An input buffer drives the wire
+to its registers, and an output buffer is driven from the block's last
+register over the block's own wiring. The flow inserts the data pins'
+buffers before global placement and puts each one on the free site nearest
+its pin, where it stays fixed while the other cells are placed. Repair may
+size it afterwards, and legalization moves it only as far as the nearest
+free site. Repair leaves the port's own net alone, so a hold delay goes
+behind the input buffer, never between the pin and it. The input registers
+of the samples, ``acq_req`` and ``mbist_en`` stand beside their buffers, as
+the first stage of the pipeline; they are placed before the buffers and give
+up the sites at the pins to them. The 67 record and request pins on the
 south edge share a channel of rows 40 um wide between the two middle history
 memories, so their buffers stand up to about 50 um from their pins. The
-figures below are from run spares-b after the clock tree step, where hold
-repair had put a delay cell in front of some input buffers. Each port's wire
-inside the block was then at most 8.6 fF in the placement estimate, against
-up to 580 fF in run base at global route.
+clock pins get their buffer, an ``sg13g2_buf_8`` named ``clk_pin_buffer``
+or ``ctl_clk_pin_buffer`` with a numeric suffix, once the clock tree
+stands: it drives the tree's root and stands on the free site nearest the
+pin, fixed. The figures below are from trial spares-b after the clock tree
+step, made before the port nets were kept from repair and before the clock
+pins had buffers: there, hold repair had put a delay cell in front of 36
+input buffers, and the clock pins drove their roots up to 880 um away. Each
+port's wire inside the block was then at most 8.6 fF in the placement
+estimate, against up to 580 fF in run base at global route.
 
 .. list-table::
    :header-rows: 1
