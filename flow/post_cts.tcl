@@ -86,6 +86,9 @@ puts "Moved $moved clock buffers to the side of their loads"
 # loads, so that the pin sees its input and a short stub. Every register of that clock lies
 # behind it alike, so it adds to the insertion delay and nothing to the skew. It is fixed,
 # and neither it nor the pin's net is repaired.
+# The SRAM clock pins joined their nets and the buffers moved in the database alone, which
+# leaves the estimated parasitics stale, and insert_buffer stops on that (EST-0104).
+estimate_parasitics -placement
 source [file join [file dirname [info script]] free_sites.tcl]
 take_sites PLACED
 foreach port {clk ctl_clk} {
