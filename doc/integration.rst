@@ -123,13 +123,13 @@ inside the block is a stub of a few microns. An input buffer drives the wire
 to its registers, and an output buffer is driven from the block's last
 register over the block's own wiring. The flow inserts the data pins'
 buffers before global placement and puts each one on the free site nearest
-its pin, where it stays fixed while the other cells are placed. Repair may
-size it afterwards, and legalization moves it only as far as the nearest
-free site. Repair leaves the port's own net alone, so a hold delay goes
+its pin, where it stays fixed through the whole flow. Repair neither sizes
+nor moves it and leaves the port's own net alone, so a hold delay goes
 behind the input buffer, never between the pin and it. The input registers
-of the samples, ``acq_req`` and ``mbist_en`` stand beside their buffers, as
-the first stage of the pipeline; they are placed before the buffers and give
-up the sites at the pins to them. The 67 record and request pins on the
+of the samples and ``acq_req`` stand beside their buffers, as the first
+stage of the pipeline; they are placed before the buffers and give up the
+sites at the pins to them. The register of ``mbist_en`` stands by its loads
+in the centre, behind its buffer at the west edge. The 67 record and request pins on the
 south edge share a channel of rows 40 um wide between the two middle history
 memories, so their buffers stand up to about 50 um from their pins. The
 clock pins get their buffer, an ``sg13g2_buf_8`` named ``clk_pin_buffer``

@@ -158,9 +158,12 @@ foreach bterm [$block getBTerms] {
 # PORT CELLS
 # The first cell behind every input pin and the last cell before every output pin stand at
 # the pin, so that no port net crosses the block, and so does a top-level register that
-# takes the pin through its buffer into D. The clock pins get their buffers once the tree
-# stands, after this database; the pin-load check of the views holds them. The 67
-# south pins share a channel of rows 40 um wide, which puts their buffers up to 50 um away.
+# takes the pin through its buffer into D, but mbist_en's, which stands by its loads in the
+# centre. Each port cell is fixed and dont_touch, and so is the port's net, so that neither
+# legalization nor repair moves the cell or puts another between it and the pin. The clock
+# pins get their buffers once the tree stands, after this database; the pin-load check of
+# the views holds them. The 67 south pins share a channel of rows 40 um wide, which puts
+# their buffers up to 50 um away.
 set port_cell_reach 60.0
 proc pin_distance {bterm inst} {
   set pin [$bterm getBBox]
@@ -183,15 +186,19 @@ foreach bterm [$block getBTerms] {
     incr cells
     set distance [pin_distance $bterm $inst]
     check {$distance <= $port_cell_reach} [format "%s stands %.0f um from pin %s" [$inst getName] $distance $name]
+    check {[$inst getPlacementStatus] eq "FIRM" && [$inst isDoNotTouch]} \
+      [format "port cell %s of pin %s is %s, dont_touch %d" [$inst getName] $name [$inst getPlacementStatus] [$inst isDoNotTouch]]
     set output [$inst findITerm X]
     if {[$bterm getIoType] ne "INPUT" || $output eq "NULL" || [$output getNet] eq "NULL"} continue
     set loads [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
     set register [[lindex $loads 0] getInst]
     if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D" || [string first / [$register getName]] >= 0} continue
+    if {$name eq "mbist_en"} continue
     set distance [pin_distance $bterm $register]
     check {$distance <= $port_cell_reach} [format "pin register %s stands %.0f um from pin %s" [$register getName] $distance $name]
   }
   check {$cells > 0} "pin $name reaches no cell"
+  check {[$net isDoNotTouch]} "the net of pin $name is not dont_touch"
 }
 
 # SCAN CHAINS

@@ -57,6 +57,11 @@ lassign [$buffer getLocation] x y
 $buffer setPlacementStatus PLACED
 $buffer setLocation [expr {$x + [ord::microns_to_dbu 300]}] $y
 
+# PORT CELLS AND NETS
+# The buffer behind cfg_we loses its dont_touch, and the net of cfg_addr[0] its own.
+[[lindex [[[$block findBTerm cfg_we] getNet] getITerms] 0] getInst] setDoNotTouch 0
+[[$block findBTerm cfg_addr\[0\]] getNet] setDoNotTouch 0
+
 # PIN REGISTER
 # The register behind smp_i[0] moves 500 um south.
 set register [$block findInst {smp_i_q\[0\]$_DFF_P_}]
