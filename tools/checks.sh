@@ -25,6 +25,13 @@ step() {
   fi
 }
 
+# Prints a background run's output and passes when it wrote an exit status of 0.
+signoff_result() {
+  cat "$1"
+  [ -s "$2" ] || { echo "no exit status in $2"; return 1; }
+  [ "$(cat "$2")" = 0 ]
+}
+
 case $suite in
   ci)
     step signoff-function signoff run signoff/griffon_bre.toml --only lock,design,bench,coverage,mutants -D variant=$variant -j 8
@@ -33,8 +40,14 @@ case $suite in
     step signoff-early signoff run signoff/griffon_bre.toml --early $results/3_3_place_gp.odb -D variant=$variant -j 8
     ;;
   signoff)
-    step signoff signoff run signoff/griffon_bre.toml -D variant=$variant -j 8 "${record[@]}"
-    step tap-currents make tap-currents
+    # Sign-off's own run takes longest (its drc over an hour), so it runs in the background
+    # while the scripts that do not read its results run one by one. Its output is printed
+    # when it ends, and the two scripts that read its results follow.
+    mkdir -p build
+    rm -f build/signoff_step.log build/signoff_step.rc
+    ( signoff run signoff/griffon_bre.toml -D variant=$variant -j 8 "${record[@]}" > build/signoff_step.log 2>&1
+      echo $? > build/signoff_step.rc ) &
+    signoff_job=$!
     step xprop tests/xprop/run.sh build/xprop
     step scan-shift tests/scan/run.sh $results/6_final.v build/scan
     step mbist tests/mbist/run.sh $results/6_final.v build/mbist
@@ -44,9 +57,12 @@ case $suite in
     step macro-fast make macro MACRO_CORNER=fast
     step floorplan make floorplan-check
     step views make views
-    step port-timing make port-timing
     step handoff-sdc tools/handoff_check.sh build/views build/handoff_check
     step pin-loads python3 tools/pin_loads.py build/views/griffon_bre_slow.lib build/views/griffon_bre_fast.lib
+    wait $signoff_job
+    step signoff signoff_result build/signoff_step.log build/signoff_step.rc
+    step tap-currents make tap-currents
+    step port-timing make port-timing
     ;;
   *)
     echo "unknown suite $suite"

@@ -209,22 +209,25 @@ It prints `ci: N passed, N failed` last. The flow stages are also targets of
 their own: `make synth`, `floorplan`, `place`, `cts`, `route` and `gds`.
 
 `make signoff` runs the flow to GDS, the ECO stage on its routed database
-(`make eco`, into the variant `base_eco`) and then, through `tools/checks.sh
-signoff` on the ECO's result, the whole `signoff run` (every check, mode and
-corner), the four-state check, the scan shift simulation through all 16
-chains (`tests/scan/run.sh`), the memory BIST of each macro on the final
-netlist (`tests/mbist/run.sh`), the clock script at both corners (`make
-clock`), the SRAM interface script at both corners (`make macro`), the
-floorplan check, the tap currents (`make tap-currents`), the hand-off views
-(`make views`: GDS, LEF with antenna data on its pins, Liberty at the slow,
-typical and fast corners from each corner's own parasitics, netlist, SPEF
-per corner and the hand-off SDCs for each mode and corner in
-`build/views`), the port timing of the views in a chip top of one instance
-beside sign-off's port slack (`make port-timing`), the hand-off SDCs read
-alone in a bare OpenSTA session (`tools/handoff_check.sh`) and the pin
-loads of the views (`tools/pin_loads.py`). Every step runs even when an earlier one fails, and it prints
-`signoff: N passed, N failed` last. `SIGNOFF_RECORD=1` records the figures
-in `runs/signoff.csv`. `FLOW_VARIANT` selects another build folder.
+(`make eco`, into the variant `base_eco`) and then `tools/checks.sh
+signoff` on the ECO's result. That starts the whole `signoff run` (every
+check, mode and corner) in the background, and beside it runs the
+four-state check, the scan shift simulation through all 16 chains
+(`tests/scan/run.sh`), the memory BIST of each macro on the final netlist
+(`tests/mbist/run.sh`), the clock script at both corners (`make clock`), the
+SRAM interface script at both corners (`make macro`), the floorplan check,
+the hand-off views (`make views`: GDS, LEF with antenna data on its pins,
+Liberty at the slow, typical and fast corners from each corner's own
+parasitics, netlist, SPEF per corner and the hand-off SDCs for each mode and
+corner in `build/views`), the hand-off SDCs read alone in a bare OpenSTA
+session (`tools/handoff_check.sh`) and the pin loads of the views
+(`tools/pin_loads.py`). When sign-off's run ends, its output is printed, and
+the two scripts that read its results follow: the tap currents (`make
+tap-currents`) and the port timing of the views in a chip top of one
+instance beside sign-off's port slack (`make port-timing`). Every step runs
+even when an earlier one fails, and it prints `signoff: N passed, N failed`
+last. `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`.
+`FLOW_VARIANT` selects another build folder.
 
 `make eco` repairs the routed database of `FLOW_VARIANT` (the gated clock
 branches, nets still over a slew or capacitance limit, fanout, setup and
