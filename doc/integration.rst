@@ -123,9 +123,11 @@ inside the block is a stub of a few microns. An input buffer drives the wire
 to its registers, and an output buffer is driven from the block's last
 register over the block's own wiring. The flow inserts the data pins'
 buffers before global placement and puts each one on the free site nearest
-its pin, where it stays fixed through the whole flow. Repair neither sizes
-nor moves it and leaves the port's own net alone, so a hold delay goes
-behind the input buffer, never between the pin and it. The input registers
+its pin, where it stays fixed while the other cells are placed. An input
+buffer stays fixed through the whole flow, and repair does not size it.
+Repair may size an output buffer, and legalization moves it only as far as
+the nearest free site. Repair leaves every port's own net alone, so a hold
+delay goes behind the input buffer, never between the pin and it. The input registers
 of the samples and ``acq_req`` stand beside their buffers, as the first
 stage of the pipeline; they are placed before the buffers and give up the
 sites at the pins to them. The register of ``mbist_en`` stands by its loads

@@ -19,12 +19,15 @@ source [file join [file dirname [info script]] free_sites.tcl]
 
 # BUFFERS AT THE PINS
 # The buffer of every port stands at its pin, so that the port's net is a short stub and
-# the wire across the block is driven from inside. The buffers stay fixed and out of
+# the wire across the block is driven from inside. The input buffers stay fixed and out of
 # repair through the whole flow: released after global placement, the sample inputs'
 # buffers were moved along the crowded north row by each legalization, from 15 to 18 um
 # from their pins after global placement to up to 69 um after the tree (trial rehearsal-a).
-# The resizer would size a fixed cell in place, where it could overlap a fixed neighbour,
-# so they are not sized either; repair buffers the nets behind them.
+# The resizer sizes a fixed cell in place, where it could overlap a fixed neighbour, so
+# they are dont_touch; repair buffers the nets behind them. An output buffer cannot be
+# dont_touch, since repair then stops on the net that feeds it (RSZ-3006 in trial
+# rehearsal-b), so the output buffers are fixed for global placement only, and after it
+# legalization moves them no further than the nearest free site.
 # The clock ports are left to the tree builder; the script that follows the tree gives
 # each clock pin a buffer of its own.
 set clock_ports {}
@@ -33,6 +36,7 @@ foreach clock [all_clocks] {
 }
 if {[llength $clock_ports] != 2} { error "expected the two clock ports, found: $clock_ports" }
 set ::port_cells {}
+set input_buffers {}
 set farthest 0
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
   set net [$bterm getNet]
@@ -51,10 +55,17 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   # Repair leaves the port's own net alone, so that a hold delay goes behind the buffer
   # rather than between the pin and it, as it did on 36 inputs of trial spares-b.
   $net setDoNotTouch 1
-  $buffer setDoNotTouch 1
+  if {[$bterm getIoType] eq "INPUT"} { lappend input_buffers $buffer }
   set farthest [expr {max($farthest, [place_near $buffer $pin_x $pin_y])}]
 }
 puts [format "Port buffers: %d placed at their pins, the farthest %.1f um away" [llength $::port_cells] [ord::dbu_to_microns $farthest]]
+
+# The supplies are joined first, since global_connect leaves a dont_touch cell alone
+global_connect
+foreach buffer $input_buffers {
+  $buffer setDoNotTouch 1
+}
+puts "Input buffers kept from repair: [llength $input_buffers]"
 
 set moved 0
 foreach entry $pin_registers {

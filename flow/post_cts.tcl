@@ -105,6 +105,8 @@ foreach port {clk ctl_clk} {
   if {[llength $iterms] != 1} { error "$port drives [llength $iterms] pins after its pin buffer went in" }
   set buffer [[lindex $iterms 0] getInst]
   set distance [place_near $buffer $pin_x $pin_y]
+  # The supplies are joined first, since global_connect leaves a dont_touch cell alone
+  global_connect
   $buffer setDoNotTouch 1
   $net setDoNotTouch 1
   [[$buffer findITerm X] getNet] setSigType CLOCK

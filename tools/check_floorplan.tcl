@@ -159,8 +159,9 @@ foreach bterm [$block getBTerms] {
 # The first cell behind every input pin and the last cell before every output pin stand at
 # the pin, so that no port net crosses the block, and so does a top-level register that
 # takes the pin through its buffer into D, but mbist_en's, which stands by its loads in the
-# centre. Each port cell is fixed and dont_touch, and so is the port's net, so that neither
-# legalization nor repair moves the cell or puts another between it and the pin. The clock
+# centre. Each input buffer is fixed and dont_touch, and every port's net is dont_touch, so
+# that neither legalization nor repair moves an input buffer or puts a cell between a port
+# cell and its pin. The clock
 # pins get their buffers once the tree stands, after this database; the pin-load check of
 # the views holds them. The 67 south pins share a channel of rows 40 um wide, which puts
 # their buffers up to 50 um away.
@@ -186,8 +187,10 @@ foreach bterm [$block getBTerms] {
     incr cells
     set distance [pin_distance $bterm $inst]
     check {$distance <= $port_cell_reach} [format "%s stands %.0f um from pin %s" [$inst getName] $distance $name]
-    check {[$inst getPlacementStatus] eq "FIRM" && [$inst isDoNotTouch]} \
-      [format "port cell %s of pin %s is %s, dont_touch %d" [$inst getName] $name [$inst getPlacementStatus] [$inst isDoNotTouch]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      check {[$inst getPlacementStatus] eq "FIRM" && [$inst isDoNotTouch]} \
+        [format "input buffer %s of pin %s is %s, dont_touch %d" [$inst getName] $name [$inst getPlacementStatus] [$inst isDoNotTouch]]
+    }
     set output [$inst findITerm X]
     if {[$bterm getIoType] ne "INPUT" || $output eq "NULL" || [$output getNet] eq "NULL"} continue
     set loads [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
