@@ -140,19 +140,25 @@ placed database; nothing of them is committed except the cases in
        segmentation fault, each ending in make's ``Error 1``; and ``No rule
        to make target .../parasitics/slow.spef`` (exit 2). No SPEF was left
        behind. On run base_eco itself, ``EXTRACT PASS`` at each corner
-   * - ``tools/check_floorplan.tcl`` (spare cells, port cells, pin
-       registers, chain ends)
-     - the placed database of trial spares-b changed by
-       ``tests/cases/check_floorplan_spares_and_ports.tcl``: spare groups
-       removed from the history row and branches 3 to 5, multiplexers
-       removed from a west group, single spares unfixed, not dont_touch,
-       unclocked, untied, renamed or moved, a port buffer and a pin
-       register moved away from their pins, a chain's first flop moved
-     - 19 failures, one for each change, among them ``input8632 stands
-       310 um from pin cfg_req``, ``pin register smp_i_q[0] stands 514
-       um``, ``chain 3 starts 3592 um from scan_in``, ``section history has
-       0 spare groups`` and ``spares take 0.73%``; the unchanged database
-       passes
+   * - ``tools/check_floorplan.tcl`` (spare cells, port cells, port
+       nets, pin registers, chain ends)
+     - the placed database of trial rehearsal-c (``3_3_place_gp.odb``)
+       changed by ``tests/cases/check_floorplan_spares_and_ports.tcl``:
+       spare groups removed from the history row and branches 3 to 5,
+       multiplexers removed from a west group, single spares unfixed, not
+       dont_touch, unclocked, untied, renamed or moved, an input buffer
+       moved away from its pin and unfixed, another input buffer and a
+       port net no longer dont_touch, a pin register moved away from its
+       pin, a chain's first flop moved
+     - 22 failures, with every change reported, among them ``input8632
+       stands 310 um from pin cfg_req``, ``input buffer input8632 of pin
+       cfg_req is PLACED``, ``input buffer input8665 of pin cfg_we is FIRM,
+       dont_touch 0``, ``the net of pin cfg_addr[0] is not dont_touch``,
+       ``pin register smp_i_q[0] stands 522 um``, ``chain 3 starts 3599 um
+       from scan_in``, ``section history has 0 spare groups`` and ``spares
+       take 0.73%``; the unchanged database passes (trial spares-b's
+       database, before the check held port nets, gave the 19 failures of
+       the changes then made)
 
 The bench's own checks were seen to fail on planted faults in a behavioural
 stand-in of the top (18 faults, each failing its run), and the sign-off

@@ -220,6 +220,36 @@ named is the one the figure was read with.
      - 0 router markers, 0 antenna violations; sign-off drc not run
      - 1,331,370 um2, 61%
      - ``spares_1_spare_cells_and_port_cells.rst``
+   * - rehearsal-a
+     - 6099aea, then 7c4d43f from the placed database (12 threads)
+     - tree step (stopped with EST-0104), then global route; stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - ``rehearsal_1_port_pins.rst``
+   * - rehearsal-b
+     - 3b44b71 from the first placement (12 threads)
+     - placement repair, stopped with RSZ-3006
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - ``rehearsal_1_port_pins.rst``
+   * - rehearsal-c
+     - bc4af35 from global placement (12 threads)
+     - global route; detailed route still running at the session's end
+     - -0.610 at global route (flow SDC)
+     - not read
+     - -0.051
+     - 0
+     - not routed
+     - not read
+     - ``rehearsal_1_port_pins.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size
 and floorplan". The checks that the project writes were each run once on a

@@ -50,7 +50,12 @@ design and the targets of 1.0 and changes what a chip team receives:
   tap-currents`)
 
 The release run, one `make signoff` from a clean checkout of the release
-commit, has not been made. The layout changes have been run as trials only:
+commit, has not been made. Since trial spares-b the flow keeps every port
+net and every input buffer out of repair and fixed at its pin, puts a
+buffer at each clock pin after the tree, and leaves `mbist_en`'s register
+by its loads; trial rehearsal-c of commit bc4af35 reached global route
+without overflow before the session ended, with every first cell at most
+50.4 um from its pin after the tree (`runs/rehearsal_1_port_pins.rst`). The layout changes have been run as trials only:
 spares-b (`runs/runs.rst`) was routed with 0 router markers and 0 antenna
 violations, without an ECO, and its views were written. The figures in the
 table below are therefore still those of run release at commit 0d0f130,
@@ -128,6 +133,11 @@ Open:
   ns at the fast corner, on its own extraction; run base read -0.052 ns and
   -0.085 ns at the same point, which its ECO repaired. The NCO path has not
   been traced
+- the flow changes of rehearsal-c (port nets and input buffers out of
+  repair, clock pin buffers, `mbist_en`'s register) have not been routed,
+  repaired by the ECO or signed off; their pin loads on views are not
+  measured, and the setup of -0.610 ns in the flow's SDC at its global
+  route has not been traced
 - pin loads on the views of trial spares-b: every data pin is at most 13.1
   fF (up to 664.5 fF in run release) and every output at most 9.1 fF, but
   `tools/pin_loads.py` still fails on 11 pins: `clk` 149.1 fF and `ctl_clk`
