@@ -97,7 +97,20 @@ buffer_long_nets
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Removing a buffer here leaves a pin without a global route segment (GRT-0703 on the
 # b6 successor), so setup repair only sizes, swaps and adds cells.
+# Setup is repaired with test_mode and scan_en held at 0, as the func and mbist modes hold
+# them (mbist_en stays free, so that both modes' paths are seen). In the flow's SDC, where
+# both are free so that hold repair sees the shift paths, setup repair spends itself on
+# recovery paths from the test_mode input through the reset bypass, which no mode times since
+# each holds test_mode constant: in the ECO of run release-1.1 it stopped at -0.259 ns on
+# history/next_valid[0]'s reset pin and ended at -1.156 ns on record_link's, and sign-off
+# then found a func path of -0.033 ns (search_ctrl/cancel to fine_est.read_stage/next_addr[7],
+# behind a buf_2 driving 150 fF). Hold is repaired with both free again.
+set mode_ports [get_ports {test_mode scan_en}]
+set_case_analysis 0 $mode_ports
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+puts "Functional modes after setup repair"
+report_violations
+unset_case_analysis $mode_ports
 repair_timing -hold -hold_margin 0.12 -verbose
 
 # FANOUT
