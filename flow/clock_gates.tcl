@@ -4,7 +4,7 @@
 # the fine estimator's 799 registers arrived 0.32 ns before the registers' mean once
 # extracted, and set the early end of the skew. Placement estimates, which know no detour
 # of the register tree's trunk, showed them late, so the branches are balanced on global
-# routes or extracted parasitics. Buffers go in front of a gate, one a round, until its
+# routes. Buffers go in front of a gate, one a round, until its
 # registers' mean lies within 60 ps of the mean of all registers.
 proc clock_arrival {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}

@@ -84,10 +84,11 @@ set_wire_rc -signal -resistance 3.1e-3 -capacitance 2.6e-4
 set_dont_use {sg13g2_*df* sg13g2_dlh* sg13g2_dll*}
 
 global_route -start_incremental
-source [file join [file dirname [info script]] clock_gates.tcl]
-for {set round 1} {$round <= 4} {incr round} {
-  if {![llength [delay_gated_branches]]} break
-}
+# The gated branches are balanced at global route only. Here the balancing put a buf_16 in
+# front of fine_est's clock gate in run release-1.1 and its repair counted the branch
+# 0.135 ns later, but once extracted the branch arrived as before: the gate's delay fell from
+# 0.354 to 0.192 ns behind the buffer's sharper edge, which took 0.164 ns. The setup repair
+# then passed a path into that branch that sign-off failed by 0.036 ns (trial eco-a).
 source [file join [file dirname [info script]] long_nets.tcl]
 buffer_long_nets
 

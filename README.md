@@ -54,7 +54,7 @@ commit, has not been made. Since trial spares-b the flow keeps every port
 net and every input buffer out of repair and fixed at its pin, puts a
 buffer at each clock pin after the tree, and leaves `mbist_en`'s register
 by its loads; trial rehearsal-c of commit bc4af35 reached global route
-without overflow before the session ended, with every first cell at most
+without overflow and was stopped there, with every first cell at most
 50.4 um from its pin after the tree (`runs/rehearsal_1_port_pins.rst`). The layout changes have been run as trials only:
 spares-b (`runs/runs.rst`) was routed with 0 router markers and 0 antenna
 violations, without an ECO, and its views were written. The figures in the
@@ -239,9 +239,9 @@ even when an earlier one fails, and it prints `signoff: N passed, N failed`
 last. `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`.
 `FLOW_VARIANT` selects another build folder.
 
-`make eco` repairs the routed database of `FLOW_VARIANT` (the gated clock
-branches, nets still over a slew or capacitance limit, fanout, setup and
-hold) on its own extraction at the slow and fast corners (`make
+`make eco` repairs the routed database of `FLOW_VARIANT` (nets still over a
+slew or capacitance limit, fanout, setup with `test_mode` and `scan_en` held
+at 0, and hold with both free) on its own extraction at the slow and fast corners (`make
 parasitics`, `tools/extract.tcl`: the kit's rules and the technology LEF's
 cut resistances, capacitance times 1.12 at slow and 0.88 at fast) into the variant `FLOW_VARIANT_eco`, and finishes it to GDS
 (`flow/eco.tcl`).
