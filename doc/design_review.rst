@@ -202,7 +202,8 @@ what release 1.1 changed are below.
        delays as plain numbers and read no other file. A generator writes
        them from the signed-off database with its own parasitics.
      - ``make views`` (``tools/handoff_sdc.tcl``), the bare timing session
-       of ``tools/handoff_check.sh`` in ``make signoff``
+       of ``tools/handoff_check.sh`` in ``make signoff`` (run release-1.1b:
+       9 SDCs pass)
    * - HR-2
      - The views and the ECO read the flow's extraction, made with 2 ohm
        on Via1 to Via4, 0.4 ohm on TopVia1 and 0.22 ohm on TopVia2, where
@@ -225,7 +226,8 @@ what release 1.1 changed are below.
        driver on the pin and the 5% derates, is used by the SDCs, the views
        and the notes. The views now carry the driver's transition, and the
        port timing of the views runs with the derates.
-     - ``make port-timing``, ``runs/views_1_port_slack.rst``
+     - ``make port-timing``, ``runs/views_1_port_slack.rst``; run
+       release-1.1b beside sign-off in ``runs/views_2_port_slack_tables.rst``
    * - HR-4
      - The slow view showed 664.5 fF on ``scan_out``, 480.5 fF on
        ``scan_in``, 342.6 fF on ``mbist_en`` and 135.8 fF on ``smp_i``. The
@@ -236,7 +238,8 @@ what release 1.1 changed are below.
        chain starts and ends beside its pins. The interface specification
        states the pin loads that the chip can count on.
      - the port-cell and chain-end checks of ``tools/check_floorplan.tcl``,
-       ``tools/pin_loads.py`` in ``make signoff``
+       ``tools/pin_loads.py`` in ``make signoff`` (run release-1.1b: largest
+       input 6.1 fF, output 7.7 fF at slow)
    * - HR-5
      - ``rst_n`` drops ``rec_valid``, ``mbist_done`` and ``mbist_fail`` at
        any phase of the neighbour's clock. A ``ctl_rst_n`` released while
@@ -247,19 +250,23 @@ what release 1.1 changed are below.
        reset drops an output. The committed set returns to its reset values
        only when both domains are in reset together, so every reload after
        ``rst_n`` delivers the last committed set.
-     - ``clk_reset`` (the three reset orders), ``ctl_reset``
+     - ``clk_reset`` (the three reset orders), ``ctl_reset``, in the bench
+       and on the synthesised and final netlists (sign-off ``gatesim``, run
+       release-1.1b)
    * - HR-6
      - The chip could not size its trunks and TopVia2 landings, and the
-       block takes 1.95% of the 2% at 1.25 times the virus power.
+       block takes 1.95% of the 2% at 1.25 times the virus power (1.88% in
+       run release-1.1b).
      - minor
      - The integration notes give each tap's current at the virus power
        and at 1.25 times it, the landing that the drop analysis assumed,
        and the share that is left to the chip.
-     - ``make tap-currents`` in ``make signoff``
+     - ``make tap-currents`` in ``make signoff`` (run release-1.1b)
    * - HR-7
      - The block had no spare cells, so any later fix needed new base
        layers.
      - minor for 1.0
      - Spare groups over every section, tied, fixed, named, outside repair
        and the scan chains.
-     - the spare-cell check of ``tools/check_floorplan.tcl``
+     - the spare-cell check of ``tools/check_floorplan.tcl`` (run
+       release-1.1b: 44 groups)

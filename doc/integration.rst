@@ -10,11 +10,12 @@ The behaviour at the ports is specified in the interface note (Griffon-BRE
 interface). These notes give what the chip needs to place, feed, clock and
 time the block.
 
-The block is signed off. Run release was made by ``make signoff`` from a
-clean checkout of commit 0d0f130, and its release sign-off
-(``signoff run --release``) passes. Every figure in these notes is from run
-release, its routed database or views written from it, and names its run
-where it comes from elsewhere. The figures stand in two tables, the one
+The block is signed off as release 1.1. Run release-1.1b was made by
+``make signoff`` from a clean checkout of commit 86d628d, and its release
+sign-off (``signoff run --release``) passes. Every figure in these notes is
+from run release-1.1b, its routed database or views written from it, and
+names its run where it comes from elsewhere (run release is the sign-off of
+release 1.0, commit 0d0f130). The figures stand in two tables, the one
 below and the port timing under "Port budgets and timing", and the text
 derives only a few numbers from them. The open items of the block are
 listed once, in the README.
@@ -26,7 +27,7 @@ Figures
    :header-rows: 1
 
    * - figure
-     - run release
+     - run release-1.1b
      - read from
    * - outline (die)
      - 3,764.16 x 960.12 um, 3.614 mm2
@@ -35,45 +36,45 @@ Figures
      - (10.08, 11.34) to (3,754.08, 948.78) um, 3,744 x 937.44 um
      - abstract and floorplan
    * - cells, cell area, utilization
-     - 81,435 placed cells, 1.308 mm2, 60.0% of the core
+     - 83,347 placed cells, 1.335 mm2, 60.8% of the core
      - sign-off ``placement``
    * - worst setup slack, slow corner, every mode
-     - +0.049 ns (``func`` and ``mbist``, from ``A_DOUT[47]`` of branch 2's
+     - +0.071 ns (``func`` and ``mbist``, from ``A_DOUT[47]`` of branch 2's
        buffer to its capture register)
      - sign-off ``slack``
    * - worst hold slack, every corner and mode
-     - +0.022 ns (fast corner, from the fine estimator's read stage to a
-       scan input of the fine record queue)
+     - +0.064 ns (fast corner, from branch 5's buffer writer to ``A_DIN[43]``
+       of its buffer)
      - sign-off ``slack``
    * - power on the power virus, typical corner (1.2 V, 25 C)
-     - 143.9 mW, of which 50.2 mW clock and 12.7 mW SRAM macros
+     - 147.1 mW, of which 52.3 mW clock and 12.7 mW SRAM macros
      - sign-off ``power``, bench run ``workload``
    * - static IR drop, VDD, at the virus power
-     - 1.5625% (18.8 mV) at (3,116.4, 559.9) um, limit 1.6% (19.2 mV)
+     - 1.506% (18.1 mV) at (3,116.4, 551.4) um, limit 1.6% (19.2 mV)
      - sign-off ``ir``
    * - static IR drop, VSS, at the virus power
-     - 1.397% (16.8 mV) at (2,928.2, 767.7) um, limit 1.6%
+     - 1.410% (16.9 mV) at (77.5, 540.2) um, limit 1.6%
      - sign-off ``ir``
    * - ``clk`` insertion delay, slow and fast
-     - 1.858 to 2.257 ns, and 0.866 to 1.070 ns, over 8,656 registers
+     - 2.015 to 2.520 ns, and 0.959 to 1.159 ns, over 8,740 registers
      - ``make clock``
    * - ``clk`` skew, slow and fast, SRAM clock pins included
-     - 0.400 ns and 0.204 ns (limit 0.6 ns)
+     - 0.505 ns and 0.199 ns (limit 0.6 ns)
      - ``make clock``
    * - ``clk`` mean arrival that the port budgets count from, slow, typical and fast
-     - 2.160, 1.378 and 0.943 ns (section "Clocks")
+     - 2.334, 1.500 and 1.043 ns (section "Clocks")
      - sign-off ``clocks``, ``tools/handoff_sdc.tcl``
    * - ``clk`` port registers from that mean, slow
-     - 0.128 ns at most (a capture register of history memory 2)
+     - 0.165 ns at most (``branches[0].branch/derotator.cosine[8]``)
      - sign-off ``clocks``
    * - ``ctl_clk`` insertion delay, slow and fast
-     - 0.657 to 0.689 ns, and 0.286 to 0.322 ns
+     - 0.719 to 0.768 ns, and 0.309 to 0.357 ns
      - ``make clock``
    * - ``ctl_clk`` mean arrival that the port budgets count from, slow, typical and fast
-     - 0.692, 0.441 and 0.298 ns
+     - 0.745, 0.481 and 0.335 ns
      - sign-off ``clocks``, ``tools/handoff_sdc.tcl``
    * - scan chains
-     - 16, of 578, 577 (chains 1 to 14) and 483 (chain 15) flops
+     - 16, of 578, 577 (chains 1 to 14) and 484 (chain 15) flops
      - ``tests/scan/run.sh``
    * - memory BIST
      - ``mbist_done`` 5,134 cycles after ``mbist_en``
@@ -82,8 +83,8 @@ Figures
      - 14 cycles
      - bench run ``workload``
    * - slew and capacitance, slow corner
-     - none over the limits, worst slew 0.504 ns against 0.595 ns (at
-       ``A_BIST_ADDR[3]`` of branch 3's buffer)
+     - none over the limits, worst slew 0.457 ns against 0.595 ns (at
+       ``A_BM[15]`` of history memory 3)
      - sign-off ``electrical``
 
 Outline and pins
@@ -102,16 +103,19 @@ pins lie in the channel between the two middle history memories. No pin is
 on the east edge.
 
 The table below is generated from the abstract and the slow and fast
-timing views of run release by ``python3 tools/port_table.py
+timing views of run release-1.1b by ``python3 tools/port_table.py
 build/views/griffon_bre.lef build/views/griffon_bre_slow.lib
 build/views/griffon_bre_fast.lib doc/integration_ports.rst``. Positions are
 the centres of the pin shapes. The capacitance of an input is what the
 chip's driver sees, and that of an output is the block's own load at the
 pin, to which the chip's load adds. The interface note (section "Ports")
-gives the limits that the chip can count on. Pins over those limits in the
-views of run release are the cells of their ports placed away from the
-pins. The flow now places those cells at the pins (below), and the views of
-the next release run will show it.
+gives the limits that the chip can count on. In the views of run
+release-1.1b every data pin is within them, the largest input being
+``rec_ready`` (6.1 fF at slow) and the largest output ``rec_valid`` (7.7 fF),
+as ``tools/pin_loads.py`` found; ``clk`` presents 12.6 fF, the input of its
+pin buffer. In the views of run release (release 1.0) the first or last
+cell of several ports stood far from the pin, up to 664.5 fF at
+``scan_out``.
 
 .. include:: integration_ports.rst
 
@@ -137,12 +141,11 @@ memories, so their buffers stand up to about 50 um from their pins. The
 clock pins get their buffer, an ``sg13g2_buf_8`` named ``clk_pin_buffer``
 or ``ctl_clk_pin_buffer`` with a numeric suffix, once the clock tree
 stands: it drives the tree's root and stands on the free site nearest the
-pin, fixed. The figures below are from trial spares-b after the clock tree
-step, made before the port nets were kept from repair and before the clock
-pins had buffers: there, hold repair had put a delay cell in front of 36
-input buffers, and the clock pins drove their roots up to 880 um away. Each
-port's wire inside the block was then at most 8.6 fF in the placement
-estimate, against up to 580 fF in run base at global route.
+pin, fixed. The figures below are from the routed database of run
+release-1.1b (centre of the pin shape to the centre of the cell, read with
+OpenROAD): every port net, the clocks included, joins its pin to one cell,
+its buffer. In run base of release 1.0 a port's wire inside the block was
+up to 580 fF at global route.
 
 .. list-table::
    :header-rows: 1
@@ -150,15 +153,17 @@ estimate, against up to 580 fF in run base at global route.
    * - pins
      - first or last cell from its pin, largest (um)
    * - ``smp_i``, ``smp_q``
-     - 48.0
+     - 16.6
    * - ``rec_data``, ``rec_valid``, ``rec_ready``, ``acq_req``
-     - 47.7
+     - 33.7
    * - ``cfg_``
-     - 16.9
+     - 13.0
    * - ``scan_in``, ``scan_out``
-     - 16.2
+     - 12.9
    * - ``mbist_en``, ``mbist_done``, ``mbist_fail``, ``test_mode``, ``scan_en``, resets
-     - 16.9
+     - 12.8
+   * - ``clk``, ``ctl_clk``
+     - 39.8, 14.8
 
 Supply
 ------
@@ -214,22 +219,22 @@ joins each trunk to its strap by TopVia2 cuts landed on the strap at the
 tap. One column of 0.9 um cuts fits the 2.2 um strap with its 0.5 um
 enclosure. TopMetal2 is free over the whole block, so the trunks may cross
 it. A landing away from y = 480.06 um, or one that joins more straps, changes
-the drop inside the block, and we have not analysed such a feed. To repeat
+the drop inside the block, and no such feed has been analysed. To repeat
 the analysis for the chip's own landings, they replace the power sources in
 the sign-off configuration.
 
 Tap currents
 ~~~~~~~~~~~~
 
-The figures below come from sign-off's grid analysis in run release (the
-clean ``make signoff`` of commit 0d0f130, 143.9 mW at 1.2 V).
+The figures below come from sign-off's grid analysis in run release-1.1b
+(the clean ``make signoff`` of commit 86d628d, 147.1 mW at 1.2 V).
 ``make tap-currents`` adds up, for each tap, the currents of the grid
 segments that leave the landing which the analysis held at the supply. The
-five taps of each rail carry the whole rail current to within 0.01% (VDD
-119.94 mA and VSS 119.96 mA, against 143.9 mW / 1.2 V = 119.94 mA). The
+five taps of each rail carry the whole rail current to within 0.02% (VDD
+122.61 mA and VSS 122.62 mA, against 147.1 mW / 1.2 V = 122.61 mA). The
 analysis is static and linear, so the currents at 1.25 times the virus
-power are the measured ones times 1.25. Each tap carries between 21.9 and
-26.2 mA, within 10% of a fifth of the rail.
+power are the measured ones times 1.25. Each tap carries between 22.6 and
+26.5 mA, within 10% of a fifth of the rail.
 
 .. list-table::
    :header-rows: 1
@@ -243,78 +248,78 @@ power are the measured ones times 1.25. Each tap carries between 21.9 and
    * - VDD
      - 1
      - 374.22
-     - 22.76
-     - 28.45
+     - 23.39
+     - 29.24
      - 4
    * - VDD
      - 2
      - 1,127.02
-     - 23.65
-     - 29.56
+     - 24.00
+     - 30.00
      - 4
    * - VDD
      - 3
      - 1,879.82
-     - 25.23
-     - 31.54
+     - 25.70
+     - 32.12
      - 4
    * - VDD
      - 4
      - 2,632.62
-     - 22.14
-     - 27.68
+     - 23.89
+     - 29.86
      - 4
    * - VDD
      - 5
      - 3,385.42
-     - 26.16
-     - 32.70
-     - 5
+     - 25.63
+     - 32.04
+     - 4
    * - VDD
      - all
      -
-     - 119.94
-     - 149.93
+     - 122.61
+     - 153.26
      -
    * - VSS
      - 1
      - 378.62
-     - 21.88
-     - 27.35
+     - 22.60
+     - 28.25
      - 4
    * - VSS
      - 2
      - 1,131.42
-     - 25.28
-     - 31.59
+     - 25.79
+     - 32.24
      - 4
    * - VSS
      - 3
      - 1,884.22
-     - 23.23
-     - 29.04
+     - 23.93
+     - 29.91
      - 4
    * - VSS
      - 4
      - 2,637.02
-     - 26.20
-     - 32.75
+     - 26.50
+     - 33.13
      - 5
    * - VSS
      - 5
      - 3,389.82
-     - 23.37
-     - 29.21
+     - 23.80
+     - 29.75
      - 4
    * - VSS
      - all
      -
-     - 119.96
-     - 149.94
+     - 122.62
+     - 153.28
      -
 
 Sign-off models each tap as a box on the TopMetal1 strap and holds every
-grid node inside the box at the supply. In run release every box is 2.2 um
+grid node inside the box at the supply. In run release-1.1b every box is 2.2 um
 wide, the width of the strap, and between 2.2 and 5.04 um long. Each one
 holds exactly one node of the strap, at most 3.94 um from y = 480.06 um, so
 the analysed feed is a point on the strap. From that node most of the
@@ -357,12 +362,12 @@ down to Metal5 at the landing itself.
 
 The technology LEF gives TopVia2 a DC limit of 10 mA per square um of cut,
 which is 8.1 mA for one 0.9 um cut, and a resistance of 2.2 ohm a cut. At
-1.25 times the virus power every tap needs four cuts, and VDD tap 5 and VSS
-tap 4 need five. The analysed box has room for one or two cuts, which would
-carry 17 to 40 mA per square um. A single column of five cuts is 9.74 um
+1.25 times the virus power every tap needs four cuts, and VSS tap 4 needs
+five. The analysed box has room for one or two cuts, which would carry 18 to
+41 mA per square um. A single column of five cuts is 9.74 um
 long with its enclosure, so the chip's landing will be longer than the box
-that was analysed. Sign-off does not judge current density, and we have not
-judged it inside the block.
+that was analysed. Sign-off does not judge current density, and no run of
+the project judges it inside the block.
 
 IR share
 ~~~~~~~~
@@ -370,13 +375,14 @@ IR share
 The specification allows 2% per rail at 1.25 times the virus power, and the
 block was signed off against all of it, as 1.6% at the virus power measured
 from ideal sources at its taps. At 1.25 times the virus power the block's
-own drop is 1.95% of the 2% on VDD (1.5625% in run release, times 1.25,
-which is 23.4 mV) and 1.75% on VSS (21.0 mV). Both are measured from the
-taps, so the drop in the chip's TopMetal2 trunks and TopVia2 landings comes
-on top of them. That leaves 0.56 mV on VDD and 3.0 mV on VSS for the trunks
-and landings together. By the LEF's cut resistance, four or five cuts at a
-tap already drop 14 to 17 mV at these currents, and a VDD landing that drops
-no more than 0.56 mV at 32.7 mA would need 128 cuts. The chip must therefore
+own drop is 1.88% of the 2% on VDD (1.506% in run release-1.1b, times
+1.25, which is 22.6 mV) and 1.76% on VSS (21.2 mV); in run release it was
+1.95% on VDD. Both are measured from the taps, so the drop in the chip's
+TopMetal2 trunks and TopVia2 landings comes on top of them. That leaves
+1.4 mV on VDD and 2.8 mV on VSS for the trunks and landings together. By the
+LEF's cut resistance, four or five cuts at a tap already drop 14.6 to
+17.7 mV at these currents, and a VDD landing that drops no more than 1.4 mV
+at 32.1 mA would need 50 cuts. The chip must therefore
 budget its trunks and landings from a larger allowance, or the block's
 share must be cut, which needs a change to the block's grid.
 
@@ -414,9 +420,9 @@ Clocks
 
 ``clk`` (137 MHz) enters on Metal4 at the middle of the north edge and
 ``ctl_clk`` (50 MHz, asynchronous to ``clk``) on Metal3 on the west edge at
-y = 916.02 um. The ``clk`` tree has 2,075 buffers in 9 to 15 levels and
-reaches 8,666 sinks. The ten SRAM clock pins are among them. All ten arrive
-on the early side of the register mean at slow, and nine at fast. The
+y = 916.02 um. The ``clk`` tree has 2,194 buffers in 9 to 18 levels and
+reaches 8,750 sinks. The ten SRAM clock pins are among them. All ten arrive
+on the early side of the register mean at slow and at fast. The
 insertion delay and skew are in the figures. The specification allows
 3.0 ns of insertion delay and 0.6 ns of skew at every corner.
 
@@ -439,7 +445,7 @@ This is what ``mean_clock_arrival`` of the sign-off helper returns once the
 SDC's drivers and derates are set. Sign-off's reference registers lie within
 1 ps of it.
 
-.. list-table:: Mean clock arrival, run release
+.. list-table:: Mean clock arrival, run release-1.1b
    :header-rows: 1
 
    * - clock
@@ -448,33 +454,37 @@ SDC's drivers and derates are set. Sign-off's reference registers lie within
      - fast (ns)
      - of which the driver's own delay, slow / typical / fast (ns)
    * - ``clk``
-     - 2.160
-     - 1.378
-     - 0.943
-     - 0.143 / 0.084 / 0.049
+     - 2.334
+     - 1.500
+     - 1.043
+     - 0.017 / 0.011 / 0.008
    * - ``ctl_clk``
-     - 0.692
-     - 0.441
-     - 0.298
-     - 0.085 / 0.053 / 0.034
+     - 0.745
+     - 0.481
+     - 0.335
+     - 0.013 / 0.008 / 0.006
 
 The driver stands for the chip's last clock buffer in front of the pin. A
 chip therefore brings the clock of each neighbour that exchanges data with
 the block to its registers at the arrival at the input of that buffer plus
 the mean. Where the chip's buffer differs from ``sg13g2_buf_4``, it times
 the difference with the views. The registers on the block's port paths lie
-close to the mean (at most 0.128 ns from it for ``clk`` at slow, sign-off
-``clocks``).
+close to the mean (at most 0.165 ns from it for ``clk`` at slow, sign-off
+``clocks``). The driver's own delay is the arrival midway between early and
+late at the input of the clock pin buffer, read in OpenSTA on the routed
+database with each corner's hand-off SDC. It is small because the pin buffer
+stands at the pin; in run release, without a pin buffer, the driver took
+0.143 ns at slow.
 
-The views of run release were timed against means of 1.925 ns (``clk``) and
+The views of run release (release 1.0) were timed against means of 1.925 ns (``clk``) and
 0.555 ns (``ctl_clk``) at slow and 0.873 and 0.256 ns at fast, because they
 were written without a driver on the clock pins. The driver's own delay and
 the slower transition that it gives at the pin (0.210 ns on ``clk`` at slow)
 make up the whole difference. The derates, the choice of registers and the
 extraction moved the mean by less than 1 ps (run record views-1).
 
-The Liberty views also carry clock tree path arcs on ``clk``, from 1.758
-to 2.236 ns at slow and from 0.805 to 1.027 ns at fast. They count from the
+The Liberty views also carry clock tree path arcs on ``clk``, from 1.999
+to 2.504 ns at slow and from 0.953 to 1.152 ns at fast. They count from the
 pin with the driver's transition, so they leave out the driver's own delay.
 
 Port budgets and timing
@@ -526,9 +536,10 @@ held to 7.299 ns. Case analysis holds ``test_mode``, ``scan_en`` and
 ``mbist_en`` in every mode (0, 0, 0 in ``func``; 1, 1, 0 in ``shift``; 0, 0,
 1 in ``mbist``), so sign-off times none of their changes. The flow's SDC
 leaves them free, so that the flow repairs shift and BIST paths too, but
-their budgets do not hold there: after the ECO of run release its worst
-setup slack was -0.588 ns, at scan-enable pins (run record signoff-2,
-section "Flow"). ``test_mode`` and ``scan_en`` must therefore change only as the
+their budgets do not hold there: after the ECO of run release-1.1b its
+worst setup slack was -0.342 ns at 89 endpoints (-0.588 ns in run release,
+run record signoff-2, section "Flow"), while the ECO's own timing with both
+held at 0 read +0.070 ns. ``test_mode`` and ``scan_en`` must therefore change only as the
 section "Modes and memory BIST" says, and a change of ``mbist_en`` is not
 timed against its budget by any run.
 
@@ -540,10 +551,9 @@ that corner's hand-off SDC of each mode, derates included
 (``tools/port_timing.tcl``). It fails on a negative slack and on a port
 that no case analysis holds and no check reaches. Each row is the worst bit
 of its bus in ``func``. The slack counts from the mean (section "Clocks").
-The figures are from the views that the present scripts wrote from run
-release's database, and they will change with the next release run.
+The figures are from the views of run release-1.1b.
 
-.. list-table:: Port slack of the views in ``func``, run release's database
+.. list-table:: Port slack of the views in ``func``, run release-1.1b
    :header-rows: 1
 
    * - port
@@ -554,23 +564,23 @@ release's database, and they will change with the next release run.
    * - ``smp_i[7:0]``
      - ``clk``
      - in 2.9 / 0.0
-     - 2.590 / 0.513
-     - 3.547 / 0.150
+     - 2.405 / 0.792
+     - 3.441 / 0.312
    * - ``smp_q[7:0]``
      - ``clk``
      - in 2.9 / 0.0
-     - 2.572 / 0.552
-     - 3.560 / 0.159
+     - 2.399 / 0.765
+     - 3.439 / 0.305
    * - ``acq_req``
      - ``clk``
      - in 2.9 / 0.0
-     - 2.498 / 1.170
-     - 3.526 / 0.419
+     - 2.874 / 0.847
+     - 3.621 / 0.346
    * - ``rec_ready``
      - ``clk``
      - in 2.9 / 0.0
-     - 0.252 / 0.852
-     - 2.735 / 0.288
+     - 0.371 / 1.005
+     - 2.754 / 0.349
    * - ``mbist_en``
      - ``clk``
      - in 2.9 / 0.0
@@ -579,53 +589,53 @@ release's database, and they will change with the next release run.
    * - ``rec_valid``
      - ``clk``
      - out 3.3 / 0.0
-     - 2.548 / 0.780
-     - 3.336 / 0.233
+     - 2.495 / 0.803
+     - 3.332 / 0.226
    * - ``rec_data[63:0]``
      - ``clk``
      - out 3.3 / 0.0
-     - 2.052 / 0.604
-     - 3.122 / 0.183
+     - 2.172 / 0.604
+     - 3.192 / 0.166
    * - ``mbist_done``
      - ``clk``
      - out 3.3 / 0.0
-     - 1.367 / 1.735
-     - 2.808 / 0.682
+     - 1.962 / 1.218
+     - 3.091 / 0.425
    * - ``mbist_fail``
      - ``clk``
      - out 3.3 / 0.0
-     - 1.588 / 1.553
-     - 2.932 / 0.573
+     - 2.019 / 1.177
+     - 3.107 / 0.414
    * - ``cfg_req``
      - ``ctl_clk``
      - in 11.0 / 0.0
-     - 3.021 / 0.467
-     - 6.662 / 0.142
+     - 3.817 / 0.430
+     - 6.968 / 0.148
    * - ``cfg_we``
      - ``ctl_clk``
      - in 11.0 / 0.0
-     - 3.374 / 1.008
-     - 6.798 / 0.343
+     - 4.179 / 0.899
+     - 7.107 / 0.324
    * - ``cfg_addr[7:0]``
      - ``ctl_clk``
      - in 11.0 / 0.0
-     - 2.285 / 1.121
-     - 6.386 / 0.398
+     - 2.283 / 1.203
+     - 6.463 / 0.443
    * - ``cfg_wdata[31:0]``
      - ``ctl_clk``
      - in 11.0 / 0.0
-     - 3.286 / 0.393
-     - 6.771 / 0.128
+     - 4.529 / 0.452
+     - 7.244 / 0.147
    * - ``cfg_ack``
      - ``ctl_clk``
      - out 11.0 / 0.0
-     - 8.056 / 0.519
-     - 8.475 / 0.191
+     - 8.117 / 0.463
+     - 8.510 / 0.157
    * - ``cfg_rdata[31:0]``
      - ``ctl_clk``
      - out 11.0 / 0.0
-     - 7.982 / 0.398
-     - 8.462 / 0.124
+     - 8.044 / 0.385
+     - 8.474 / 0.110
    * - ``test_mode``, ``scan_en``
      - ``clk``
      - in 2.9 / 0.0
@@ -634,58 +644,62 @@ release's database, and they will change with the next release run.
    * - ``scan_in[14:0]``
      - ``clk``
      - in 2.9 / 0.0
-     - 1.940 / 0.558
-     - 3.360 / 0.172
+     - 2.019 / 0.697
+     - 3.354 / 0.206
    * - ``scan_out[14:0]``
      - ``clk``
      - out 3.3 / 0.0
-     - 0.878 / 0.613
-     - 2.679 / 0.190
+     - 2.344 / 0.606
+     - 3.273 / 0.195
    * - ``scan_in[15]``
      - ``ctl_clk``
      - in 2.9 / 0.0
-     - 15.742 / 0.814
-     - 16.432 / 0.294
+     - 15.767 / 0.792
+     - 16.424 / 0.304
    * - ``scan_out[15]``
      - ``ctl_clk``
      - out 3.3 / 0.0
-     - 15.690 / 0.572
-     - 16.166 / 0.195
+     - 15.806 / 0.472
+     - 16.206 / 0.159
    * - ``rst_n``
      - ``clk``
      - max delay 7.299
-     - 2.470 / none
-     - 5.545 / none
+     - 2.879 / none
+     - 5.544 / none
    * - ``ctl_rst_n``
      - ``ctl_clk``
      - max delay 7.299
-     - 5.277 / none
-     - 6.515 / none
+     - 5.444 / none
+     - 6.568 / none
 
 Every slack is positive. ``mbist`` gives the same figures. In ``shift`` the
-setup slacks are at least 19 ns larger and the hold slacks the same, and
-the resets do not change.
+setup slacks are larger, by 23.6 ns on the ``clk`` ports and 10.9 ns on the
+``ctl_clk`` ports, the hold slacks are the same, and the resets do not
+change.
 
-The run record views-1 sets these figures beside sign-off's for every port
-and mode. The outputs of the views are within 0.133 ns of sign-off's and the
-stricter of the two. The inputs are up to 0.209 ns less strict
-(``scan_in[8]`` hold at slow: 1.203 ns in the views, 0.994 ns in sign-off),
-for two reasons:
+The run record signoff-3 (with its tables, generated by
+``tools/port_slack.py``) sets these figures beside sign-off's for every
+port, mode and corner: 2,040 of the 2,364 port sides have a slack in both.
+The outputs of the views are within 0.118 ns of sign-off's and the stricter
+of the two (``rec_data[22]`` setup in ``shift`` at slow). The inputs with a
+budget are up to 0.116 ns less strict (``smp_i[0]`` setup at slow: 2.845 ns
+in the views, 2.729 ns in sign-off). That is the whole of half the derates'
+spread at the reference register, 0.117 ns for ``clk`` at slow: the
+hand-off SDC counts from the mean, while sign-off counts an input's maximum
+from its reference register's late arrival and the minimum from the early
+one (section "Views"). With every port cell at its pin, the lumped pin load
+no longer adds to it (in run release it added up to 0.101 ns on ``scan_in``,
+481 fF at slow). Inputs whose sign-off figure lies far above the views'
+(down to -3.923 ns on ``cfg_req`` setup at slow, 18 of the 636 input sides)
+are those that sign-off lists only through endpoints whose worst path starts
+there, which are not their worst; the views are the stricter there.
 
-- The hand-off SDC counts from the mean, while sign-off counts an input's
-  maximum from its reference register's late arrival and the minimum from
-  the early one (0.108 ns for ``clk`` at slow, section "Views").
-- The chip's timer drives the view's pin capacitance as one lumped load,
-  which is slower than the routed net behind the pin. This adds up to
-  0.101 ns of hold slack on ``scan_in`` (481 fF at slow), and takes up to
-  0.176 ns of setup slack there.
-
-``rec_ready`` has the least setup slack, 0.252 ns in the views and 0.136 ns
+``rec_ready`` has the least setup slack, 0.371 ns in the views and 0.255 ns
 in sign-off at slow. The resets' bound of 7.299 ns is checked by sign-off
 only. The views' arc for a reset holds the capture register's clock
 latency, which ``-ignore_clock_latency`` cannot take out, and serves every
-mode, so the views' figure says nothing about the bound (2.470 ns at slow,
-where sign-off has 3.203 ns in ``func`` and 0.351 ns in ``shift``).
+mode, so the views' figure says nothing about the bound (2.879 ns at slow,
+where sign-off has 3.672 ns in ``func`` and 0.673 ns in ``shift``).
 
 Resets
 ------
@@ -771,14 +785,14 @@ Scan chains
 The flow inserts 16 scan chains and stitches them by location. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, no chain inverts, and no chain mixes
 clocks. Every flop of the design is on a chain, the synchronizers included
-(9,139 in run release). The spare flops are on none.
+(9,140 in run release-1.1b). The spare flops are on none.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each (run release)
+     - flops each (run release-1.1b)
      - ports (west edge)
    * - 0
      - ``clk``
@@ -790,15 +804,15 @@ clocks. Every flop of the design is on a chain, the synchronizers included
      - ``scan_in[1:14]``, ``scan_out[1:14]``
    * - 15
      - ``ctl_clk``
-     - 483
+     - 484
      - ``scan_in[15]``, ``scan_out[15]``
 
 Each scan chain leaves its ``scan_in`` pin eastward along the lower half of
 its own band of the strip and returns westward along the upper half, so both
 its ends lie at the west end of the band. The ``clk`` chains start and end
 east of the register port section and the first buffer column, where their
-nearest flops are, 291 to 458 um from the pins in run spares-b, and the
-``ctl_clk`` chain within 44 um.
+nearest flops are, 300 to 458 um from the pins in run release-1.1b, and the
+``ctl_clk`` chain within 54 um (the floorplan check on its placement).
 
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at 25 MHz
 or slower. In test mode the reset synchronizers are bypassed and the reset
@@ -984,7 +998,7 @@ SRAM scripts and the hand-off views read these files, never the flow's own
 
 This matches sign-off. Its SPEFs of run release (database base_eco) hold
 the nominal extraction with ``C_UNIT`` 1.12 PF at slow and 0.88 PF at fast
-and ``R_UNIT`` 1 OHM. Over all 81,149 nets of that database, our slow and
+and ``R_UNIT`` 1 OHM. Over all 81,149 nets of that database, the project's slow and
 fast files agree with them to within 1e-5 of each net's total capacitance
 (print rounding), with equal resistances. The totals are 980.44 pF at slow,
 875.40 pF typical and 770.35 pF at fast, and 13.01 Mohm of summed segment
@@ -995,9 +1009,8 @@ Views
 
 ``make views`` writes the views into ``build/views`` from the routed
 database. They are built, never committed. The table gives how each view is
-made. The port timing and pin figures in these notes come from views that
-the present scripts wrote from run release's routed database and
-parasitics, and they will change with the next release run.
+made. The port timing and pin figures in these notes come from the views of
+run release-1.1b.
 
 .. list-table::
    :header-rows: 1
@@ -1070,8 +1083,8 @@ derates set, and then writes each mode's SDC again with every command
 resolved:
 
 - port delays as plain numbers, the mean added to every input delay and
-  taken off every output delay (``clk`` at slow: input ``-max`` 5.060 and
-  ``-min`` 2.160 ns, output ``-max`` 1.140 and ``-min`` -2.160 ns)
+  taken off every output delay (``clk`` at slow: input ``-max`` 5.234 and
+  ``-min`` 2.334 ns, output ``-max`` 0.966 and ``-min`` -2.334 ns)
 - the same clocks, clock uncertainties, case analysis, drivers, loads,
   derates, maximum delays and false paths as the mode SDC, each with the
   comment that gives its reason
@@ -1089,18 +1102,18 @@ of one ``griffon_bre`` instance. A session fails on an error, on any warning
 while the SDC is read (OpenSTA only warns when a name matches nothing), on a
 sourced file, a reference pin or a query other than ports and clocks in the
 text, and on any port other than a clock that lacks an input or output delay
-for both edges, early and late. On the views of run release all nine
+for both edges, early and late. On the views of run release-1.1b all nine
 passed, with 197 ports each.
 
 Note that a hand-off SDC counts the port delays from the mean itself,
 while sign-off counts them from its reference register's late arrival for
 an input's maximum and an output's setup, and from the early arrival
 otherwise. The two differ by half the derates' spread at that register,
-0.108 ns for ``clk`` and 0.034 ns for ``ctl_clk`` at slow (0.047 and
-0.015 ns at fast): the hand-off SDC is less strict on the inputs and
-stricter on the outputs. The flat routed database timed with the
-functional hand-off SDC gave exactly these differences from sign-off's
-slack (run record views-1).
+0.117 ns for ``clk`` and 0.037 ns for ``ctl_clk`` at slow (0.052 and
+0.017 ns at fast) in run release-1.1b: the hand-off SDC is less strict on
+the inputs and stricter on the outputs. On run release's database, the flat
+routed database timed with the functional hand-off SDC gave exactly these
+differences from sign-off's slack (run record views-1).
 
 Timing views in a chip
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1125,7 +1138,7 @@ Estimates
 These figures rest on the SRAMs' abstract or typical-only models and are
 estimates:
 
-- The power (143.9 mW) and the static IR drop are computed at the typical
+- The power (147.1 mW) and the static IR drop are computed at the typical
   corner only. The SRAMs' power comes from the kit's scalar internal-power
   values per access, and the activity from a simulation without cell
   delays, so glitch power is left out.

@@ -250,6 +250,36 @@ named is the one the figure was read with.
      - not routed
      - not read
      - ``rehearsal_1_port_pins.rst``
+   * - release-1.1
+     - 3094606, ``make signoff`` in a clean checkout (12 threads), and ``signoff run --release``
+     - whole flow to GDS, ECO stage, whole sign-off, own scripts
+     - -0.033 (func and mbist, sign-off, 1 endpoint)
+     - -0.033
+     - +0.039
+     - 0
+     - sign-off drc clean, the kit's extra rules included
+     - 1,334,300 um2 of cells
+     - ``signoff_3_release_1_1.rst``
+   * - eco-a
+     - 061cb51's ECO on release-1.1's routed database (12 threads)
+     - ECO stage, sign-off ``slack`` only
+     - -0.036 (func and mbist, sign-off, same endpoint)
+     - not read
+     - +0.040
+     - 0
+     - not read
+     - not read
+     - ``signoff_3_release_1_1.rst``
+   * - release-1.1b
+     - 86d628d, ``make signoff`` in a clean checkout (12 threads), and ``signoff run --release``
+     - whole flow to GDS, ECO stage, whole sign-off, own scripts
+     - +0.071 (func and mbist, sign-off)
+     - 0
+     - +0.064
+     - 0
+     - 0 router markers; sign-off drc clean, the kit's extra rules included
+     - 1,334,747 um2, 60.8%
+     - ``signoff_3_release_1_1.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size
 and floorplan". The checks that the project writes were each run once on a

@@ -11,25 +11,35 @@ ten SRAM macros (six 256x48 sample buffers, four 256x64 history memories).
 
 ![Layout](runs/griffon_bre_routed.png)
 
-The picture is the routed database of run release (its final DEF drawn by
-`tools/layout_picture.py`): the six buffer columns, the history row on the
-south edge with the central channel for the record pins, and the Metal5
-wires (yellow) that cross the columns. `runs/griffon_bre_placed.png` shows
-the placement of run b6 (`make picture`).
+The picture is the routed database of run release-1.1b (its final DEF
+drawn by `tools/layout_picture.py`): the six buffer columns, the history row
+on the south edge with the central channel for the record pins, and the
+Metal5 wires (yellow) that cross the columns. `runs/griffon_bre_placed.png`
+shows the placement of run b6 (`make picture`).
 
 ## Status
 
-Release 1.0 is the design at commit 0d0f130, signed off in run release
-(`runs/signoff_2_closing.rst`): `SIGNOFF_RECORD=1 make signoff` in a clean
-checkout of 0d0f130 with an empty build folder built synthesis to GDS, ran
-the ECO stage and then the whole `signoff run` and the project's scripts. It
-printed SIGNOFF PASS for griffon_bre and `signoff: 11 passed, 0 failed`, and
-`signoff run signoff/griffon_bre.toml --release` on the same database also
-printed SIGNOFF PASS with `signoff/pending` empty. The commits that follow
-0d0f130 up to 2aaab8e change only this README, `doc/` and `runs/`.
+Release 1.1 is the design at commit 86d628d, signed off in run
+release-1.1b (`runs/signoff_3_release_1_1.rst`): `SIGNOFF_RECORD=1 make
+signoff` in a clean checkout of 86d628d with an empty build folder built
+synthesis to GDS, ran the ECO stage and then the whole `signoff run` and the
+project's scripts. It printed SIGNOFF PASS for griffon_bre and `signoff: 14
+passed, 0 failed`. `signoff run signoff/griffon_bre.toml --release` on the
+same database printed SIGNOFF PASS (30 passed) with `signoff/pending`
+empty, run once sign-off had recorded the new figures; its first start,
+beside sign-off's run, failed only `record`, which compared with release
+1.0's figures (area and power rose with the spare and port cells). The
+commit that follows 86d628d carries only that run's records and figures:
+`runs/`, this README, the figures of `doc/integration.rst` and
+`doc/integration_ports.rst`, and the "covered by" column of the review
+table. The figures below are from run release-1.1b unless a row names
+another run.
 
-Release 1.1 is in progress on main and is not signed off. It keeps the
-design and the targets of 1.0 and changes what a chip team receives:
+Release 1.0 is the design at commit 0d0f130, signed off in run release
+(`runs/signoff_2_closing.rst`), and stays buildable from that commit.
+
+Release 1.1 keeps the design and the targets of 1.0 and changes what a chip
+team receives:
 
 - the register file keeps the committed configuration across a reset of
   either domain alone, so every reload after `rst_n` delivers the last
@@ -41,114 +51,99 @@ design and the targets of 1.0 and changes what a chip team receives:
   `tools/handoff_sdc.tcl` and read alone in a bare timing session
 - one mean clock arrival for each clock and corner in the SDCs, the views and
   the notes, and the port timing of the views with the 5% derates, beside
-  sign-off's port slack (`runs/views_1_port_slack.rst`)
-- every port's buffer or input register at its pin, the scan chains in
-  bands that start and end at the west end, and 44 groups of spare cells
-  over every section (`runs/spares_1_spare_cells_and_port_cells.rst`)
+  sign-off's port slack (`runs/views_2_port_slack_tables.rst`)
+- every port's buffer or input register at its pin, a buffer at each clock
+  pin, the scan chains in bands that start and end at the west end, and 44
+  groups of spare cells over every section
+  (`runs/spares_1_spare_cells_and_port_cells.rst`,
+  `runs/rehearsal_1_port_pins.rst`)
 - pin loads that the chip can count on, held on the views by
   `tools/pin_loads.py`, and the current through each supply tap (`make
   tap-currents`)
+- the ECO repairs setup with `test_mode` and `scan_en` held at 0, as the
+  functional modes hold them, and no longer balances the gated clock
+  branches
 
-The release run, one `make signoff` from a clean checkout of the release
-commit, has not been made. Since trial spares-b the flow keeps every port
-net and every input buffer out of repair and fixed at its pin, puts a
-buffer at each clock pin after the tree, and leaves `mbist_en`'s register
-by its loads; trial rehearsal-c of commit bc4af35 reached global route
-without overflow and was stopped there, with every first cell at most
-50.4 um from its pin after the tree (`runs/rehearsal_1_port_pins.rst`). The layout changes have been run as trials only:
-spares-b (`runs/runs.rst`) was routed with 0 router markers and 0 antenna
-violations, without an ECO, and its views were written. The figures in the
-table below are therefore still those of run release at commit 0d0f130,
-except where a row names another run.
+The first release run of 1.1, run release-1.1 of commit 3094606, failed
+sign-off's `slack` by 0.033 ns at one endpoint; its cause lay in the ECO,
+which commits 061cb51 and 86d628d changed (the record above, and trial
+eco-a).
 
-| target | specification | measured in run release (commit 0d0f130) | from |
+| target | specification | measured in run release-1.1b (commit 86d628d) | from |
 |---|---|---|---|
-| main clock, every mode | 7.299 ns (137 MHz) | setup +0.049 ns (slow corner, func and mbist), hold +0.022 ns (fast corner) | signoff `slack` |
+| main clock, every mode | 7.299 ns (137 MHz) | setup +0.071 ns (slow corner, func and mbist), hold +0.064 ns (fast corner) | signoff `slack` |
 | lock record latency | at most 15 cycles | 14 cycles | bench `workload` in signoff |
 | throughput | at least 1.0 sample per cycle | 1.0 | bench `workload` in signoff |
 | branches | 6 to 8 | 6 | RTL |
-| cells | about 32,000; the `size` check allows 96,000 (1.5 times its setting of 64,000) | 60,598 synthesised cells with buffers and ties aside (64,226 with them), 81,435 placed | signoff `size`, `placement` |
+| cells | about 32,000; the `size` check allows 96,000 (1.5 times its setting of 64,000) | 60,799 synthesised cells with buffers and ties aside (64,440 with them), 83,347 placed | signoff `size`, `placement` |
 | outline | 4:1, die at most 3,615,000 um2 | die 3,764.16 x 960.12 um (3,614,045 um2), core 3,744 x 937.44 um (3.99:1) | signoff `goals`, `placement` |
-| utilization | 52% at the start | 60% of the core after routing, macros included (2.106 mm2), 1.308 mm2 of standard cells | flow report, signoff `placement` |
-| clock insertion delay | at most 3.0 ns | 2.257 ns slow, 1.070 ns fast | `make clock` |
-| clock skew | at most 0.6 ns | 0.400 ns slow, 0.204 ns fast, SRAM clock pins included | `make clock` |
-| port registers | within 300 ps of the mean clock arrival | 0.117 ns slow, 0.073 ns fast | `make clock` |
-| SRAM interface | no hold miss at either corner | input hold +0.282 ns slow, +0.117 ns fast, 634 delay cells; read paths +0.114 ns or more at the slow corner | `make macro` |
+| utilization | 52% at the start | 60.8% of the core after routing, macros included, 1.335 mm2 of standard cells | signoff `placement` |
+| clock insertion delay | at most 3.0 ns | 2.520 ns slow, 1.159 ns fast | `make clock` |
+| clock skew | at most 0.6 ns | 0.505 ns slow, 0.199 ns fast, SRAM clock pins included | `make clock` |
+| port registers | within 300 ps of the mean clock arrival | 0.163 ns slow, 0.087 ns fast | `make clock` |
+| SRAM interface | no hold miss at either corner | input hold +0.219 ns slow, +0.064 ns fast, 577 delay cells; read paths +0.071 ns or more at the slow corner | `make macro` |
 | port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port, from the mean clock arrival | met in every mode at the slow and fast corners on the Liberty views | `make port-timing` |
+| pin loads | the interface specification's limits | largest input 6.1 fF (`rec_ready`), largest output 7.7 fF (`rec_valid`) at slow | `tools/pin_loads.py` |
 | setup uncertainty, hold | 0.22 ns, 50 ps | in every mode's SDC | signoff `sdc` |
-| slew, capacitance, fanout | Liberty's limits | none over (worst slew 0.504 ns against 0.595 ns at an SRAM BIST address pin) | signoff `electrical` |
-| power, power virus | | 143.9 mW (50.2 mW clock) | signoff `power` |
-| static IR drop | 1.6% per rail at the virus power, taps as the only sources | 1.56% VDD (18.8 mV), 1.40% VSS (16.8 mV) | signoff `ir` |
+| slew, capacitance, fanout | Liberty's limits | none over (worst slew 0.457 ns against 0.595 ns at history memory 3's `A_BM[15]`) | signoff `electrical` |
+| power, power virus | | 147.1 mW (52.3 mW clock) | signoff `power` |
+| static IR drop | 1.6% per rail at the virus power, taps as the only sources | 1.506% VDD (18.1 mV), 1.410% VSS (16.9 mV) | signoff `ir` |
+| tap currents | | 22.6 to 26.5 mA a tap at the virus power, at most 33.1 mA at 1.25 times it | `make tap-currents` |
 | DRC, LVS, antenna | clean | clean, the kit's extra DRC rules included | signoff `drc`, `lvs`, `antenna` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff `coverage` |
-| mutants | 85% of 30, 70% of 20 | 90% and 80% | signoff `mutants` |
+| mutants | 85% of 30, 70% of 20 | 86.7% and 80% | signoff `mutants` |
 | memory BIST | every macro covered on the final netlist | a fault in each of the ten macros flagged by `mbist_fail` and its own status bit; the fault-free run passes | `tests/mbist/run.sh` |
+| hand-off SDCs | read alone by a chip | all nine read in a bare OpenSTA session, 197 ports each | `tools/handoff_check.sh` |
 
-Figures of release 1.1's scripts on run release's database (commit of this
-README):
+Figures that release 1.1's scripts first gave on run release's database
+(release 1.0), before run release-1.1b:
 
 | figure | before | after | from |
 |---|---|---|---|
 | slow and fast parasitics | the flow's nominal SPEF with `C_UNIT` 1.12 and 0.88 | extracted again per corner, equal to sign-off's to 1e-5 of each net's capacitance | `runs/parasitics_1_cut_resistance.rst` |
 | SRAM read path, slow (`make macro`) | +0.114 ns on the nominal SPEF | +0.049 ns on the slow SPEF | same |
 | SRAM input hold, fast | +0.117 ns | +0.087 ns | same |
-| `clk` mean in the views, slow and fast | 1.925 and 0.873 ns | 2.160 and 0.943 ns, as sign-off's | `doc/integration.rst`, "Clocks" |
-| tap current at 1.25 times the virus power | not given | 27.4 to 32.8 mA a tap | `doc/integration.rst`, "Supply" |
+| `clk` mean in the views, slow and fast | 1.925 and 0.873 ns | 2.160 and 0.943 ns, as sign-off's | `runs/views_1_port_slack.rst` |
 
 Closed:
 
 - specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
   (`doc/design_review.rst`, DR-1 to DR-17 and HR-1 to HR-7)
 - RTL of every unit at full size, and the bench with its bit-exact reference
-  model: all runs pass on the RTL; on the synthesised and final netlists
-  (gatesim) in run release
-- coverage and mutant bars on the RTL (99.6% and 99.2%, mutants 86.7% and
-  80% on the RTL of release 1.1)
+  model: all runs pass on the RTL and on the synthesised and final netlists
+  (gatesim) in run release-1.1b
+- coverage and mutant bars (99.6% and 99.2%, mutants 86.7% and 80%)
 - the reset orders: `rst_n` alone, `ctl_rst_n` alone, both, and `ctl_rst_n`
-  released before, during and after the `clk` reload (bench run
-  `clk_reset` and `ctl_reset`, on the RTL)
-- for release 1.0 (run release): one `make signoff` from a clean checkout,
-  setup and hold in func, shift and mbist at every corner, slew,
+  released before, during and after the `clk` reload (bench runs
+  `clk_reset` and `ctl_reset`, on the RTL and on both netlists in run
+  release-1.1b)
+- for release 1.1 (run release-1.1b): one `make signoff` from a clean
+  checkout, setup and hold in func, shift and mbist at every corner, slew,
   capacitance and fanout, clock skew and insertion, static IR drop with the
   five taps per rail as the only sources, DRC, LVS, routing, antenna, grid,
   macros, power, clocks, constraints, SRAM input hold and read paths, the
   scan shift through all 16 chains, the four-state reset check, the memory
-  BIST of every macro on the final netlist, the views and their port timing
-- the per-corner extraction, the hand-off SDCs and their bare-session
-  check, the single clock mean, the views' port slack beside sign-off's, the
-  pin-load check and the tap currents, each run on run release's database
-- the port cells, chain ends and spare cells in the flow, held at placement
-  by `tools/check_floorplan.tcl` in CI
+  BIST of every macro on the final netlist, the views and their port
+  timing, the per-corner extraction, the hand-off SDCs and their
+  bare-session check, the single clock mean, the views' port slack beside
+  sign-off's, the pin loads, the tap currents, the port cells, chain ends
+  and spare cells (`tools/check_floorplan.tcl`)
+- release 1.0 (run release)
 
 Open:
 
-- release 1.1 is not signed off: the release run has not been made. On
-  trial spares-b, which has the register file's new flag, the port cells and
-  the spares, sign-off's structure, crossings and gatesim and the scan shift
-  simulation passed; equiv, rtl, DRC, LVS, the ECO and the memory BIST have
-  not been run on such a netlist
-- trial spares-b (the flow of 7a4169c, routed without an ECO) reads setup
-  -0.133 ns in func and mbist at the slow corner (the NCO's `spacing_sum`
-  adder in the centre), -0.052 ns in shift (reset recovery) and hold -0.002
-  ns at the fast corner, on its own extraction; run base read -0.052 ns and
-  -0.085 ns at the same point, which its ECO repaired. The NCO path has not
-  been traced
-- the flow changes of rehearsal-c (port nets and input buffers out of
-  repair, clock pin buffers, `mbist_en`'s register) have not been routed,
-  repaired by the ECO or signed off; their pin loads on views are not
-  measured, and the setup of -0.610 ns in the flow's SDC at its global
-  route has not been traced
-- pin loads on the views of trial spares-b: every data pin is at most 13.1
-  fF (up to 664.5 fF in run release) and every output at most 9.1 fF, but
-  `tools/pin_loads.py` still fails on 11 pins: `clk` 149.1 fF and `ctl_clk`
-  61.2 fF, whose first clock buffers are not placed at the pins, and five
-  sample inputs 0.2 to 3.1 fF over the 10 fF limit
-- the block takes 1.95% of the 2% of IR drop at 1.25 times the virus power,
-  measured from the taps, which leaves 0.56 mV on VDD for the chip's trunks
-  and TopVia2 landings; four or five cuts a tap already drop 14 to 17 mV by
-  the LEF's cut resistance (`doc/integration.rst`, "IR share")
-- margins that are thin: IR drop on VDD is 18.8 mV against 19.2 mV, setup
-  +0.049 ns at branch 2's buffer read, hold +0.022 ns at the fast corner
+- the block takes 1.88% of the 2% of IR drop on VDD at 1.25 times the virus
+  power, measured from the taps (1.506% times 1.25), which leaves 1.4 mV
+  for the chip's trunks and TopVia2 landings; four or five cuts a tap
+  already drop 14.6 to 17.7 mV by the LEF's cut resistance, and 1.4 mV at
+  32.1 mA would take 50 cuts (`doc/integration.rst`, "IR share")
+- margins that are thin: setup +0.071 ns at branch 2's buffer read, hold
+  +0.064 ns at branch 5's buffer input, IR drop on VDD 18.1 mV against
+  19.2 mV, clock skew 0.505 ns against 0.6 ns at slow
+- the `clk` scan chains start and end 300 to 458 um from their pins, at
+  the nearest flops of their bands east of the register port section; only
+  the `ctl_clk` chain lies within 54 um (the pins' own buffers stand at the
+  pins)
 - the size, 1.9 times the plan's estimate of about 32,000 cells
   (`doc/plan.rst`, "Size and floorplan")
 - the SRAMs inside, which DRC and LVS take as black boxes, their timing
@@ -156,15 +151,17 @@ Open:
   (`doc/integration.rst`, "Estimates")
 - the hand-off SDCs count input and output delays from the mean clock
   arrival, where sign-off counts an input's maximum and an output's setup
-  from its reference register's late arrival, so they are up to 0.108 ns
-  (`clk`) and 0.034 ns (`ctl_clk`) less strict on inputs at the slow corner
+  from its reference register's late arrival, so they are up to 0.117 ns
+  (`clk`) and 0.037 ns (`ctl_clk`) less strict on inputs at the slow corner
   than sign-off
 - the reset bounds (`set_max_delay -ignore_clock_latency` from `rst_n` and
   `ctl_rst_n`) can be checked only by sign-off, since the views fold the
   clock latency into one arc for every mode
 - the mode SDCs for sign-off still read `/opt/signoff/sdc.tcl` from the
   machine's sign-off installation; the hand-off SDCs read no file
-- the changes of `test_mode`, `scan_en` and `mbist_en` are timed in no mode
+- the changes of `test_mode`, `scan_en` and `mbist_en` are timed in no mode;
+  in the flow's SDC, which leaves them free, setup after the ECO of run
+  release-1.1b reads -0.342 ns at 89 endpoints
 - the ECO has no sign-off configuration of its own with a `[frozen]`
   table, which an ECO after the release would need
 - the premise that the flow's extraction used the platform's cut
