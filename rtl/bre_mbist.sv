@@ -4,6 +4,7 @@ module bre_mbist #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              clocked_rst_n,  // clk reset asserted at a clock edge
   input  logic              scan_en,
   input  logic              mbist_en,       // pin register output
   input  logic [MACROS-1:0] bist_fail,      // sticky compare results of the wrappers
@@ -115,7 +116,6 @@ module bre_mbist #(
       count          <= 3'd0;
       finished       <= 1'b0;
       func_block     <= 1'b0;
-      bist_en        <= 1'b0;
       bist_clear     <= 1'b0;
       bist_men       <= 1'b0;
       bist_wen       <= 1'b0;
@@ -152,8 +152,6 @@ module bre_mbist #(
           if (!mbist_en) begin
             state <= LEAVE;
             count <= 3'd0;
-          end else if (count == 3'd3) begin
-            bist_en <= 1'b1;
           end else if (count == 3'd5) begin
             state         <= RUN;
             bist_men      <= 1'b1;
@@ -188,8 +186,6 @@ module bre_mbist #(
           count <= count + 3'd1;
           if (!mbist_en)
             finished <= 1'b0;
-          if (count == 3'd1)
-            bist_en <= 1'b0;
           if (count == 3'd5) begin
             func_block <= 1'b0;
             if (mbist_en && finished) begin
@@ -217,6 +213,18 @@ module bre_mbist #(
         end
       endcase
     end
+  end
+
+  // BIST ENABLE
+  // rst_n stops the accesses at once, but A_BIST_EN must not change in the cycle after an access. Its register
+  // takes the clocked reset, so it falls at the second edge after rst_n, as in an abort by mbist_en.
+  always_ff @(posedge gclk or negedge clocked_rst_n) begin
+    if (!clocked_rst_n)
+      bist_en <= 1'b0;
+    else if (state == ENTER && mbist_en && count == 3'd3)
+      bist_en <= 1'b1;
+    else if (state == LEAVE && count == 3'd1)
+      bist_en <= 1'b0;
   end
 
   // COMPARE ALIGNMENT

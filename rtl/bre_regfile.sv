@@ -4,6 +4,7 @@ module bre_regfile #(
 ) (
   input  logic                  ctl_clk,
   input  logic                  ctl_rst_n,          // reset synchronizer output
+  input  logic                  ctl_clocked_rst_n,  // ctl_clk reset asserted at a clock edge
   input  logic                  clk_rst_n,          // clk domain reset synchronizer output
 
   // REGISTER PORT
@@ -104,6 +105,7 @@ module bre_regfile #(
   logic        committed_defined;
   logic        snap_launch;
   logic        snap_take;
+  logic        acked;
   logic        access;
   logic        write;
   logic [31:0] read_data;
@@ -111,42 +113,46 @@ module bre_regfile #(
   // SYNCHRONIZERS
   bre_sync commit_ack_synchronizer (
     .clk   (ctl_clk),
-    .rst_n (ctl_rst_n),
+    .rst_n (ctl_clocked_rst_n),
     .d     (commit_ack),
     .q     (commit_ack_sync)
   );
 
   bre_sync clk_ready_synchronizer (
     .clk   (ctl_clk),
-    .rst_n (ctl_rst_n),
+    .rst_n (ctl_clocked_rst_n),
     .d     (clk_ready),
     .q     (clk_ready_sync)
   );
 
   bre_sync snap_ack_synchronizer (
     .clk   (ctl_clk),
-    .rst_n (ctl_rst_n),
+    .rst_n (ctl_clocked_rst_n),
     .d     (snap_ack),
     .q     (snap_ack_sync)
   );
 
   // START AFTER RESET
-  // The synchronizers read 0 for two cycles after reset, so CLK_READY is judged on the third edge
+  // The synchronizers read 0 for two cycles after reset, so CLK_READY is judged on the third edge. The clocked
+  // reset ends one edge after the pin's synchronizer, so the port serves from the next edge, the seventh after
+  // ctl_rst_n rises.
   assign decide = settle == 2'd2;
 
-  always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
-    if (!ctl_rst_n) begin
+  always_ff @(posedge ctl_clk or negedge ctl_clocked_rst_n) begin
+    if (!ctl_clocked_rst_n) begin
       settle    <= 2'd0;
       ctl_alive <= 1'b0;
     end else begin
       if (settle != 2'd3)
         settle <= settle + 2'd1;
-      ctl_alive <= settle == 2'd3;
+      ctl_alive <= settle[1];
     end
   end
 
   // REGISTER PORT
-  assign access = cfg_req && !cfg_ack && ctl_alive;
+  // acked follows cfg_ack on the clocked reset, so the access decode does not change when cfg_ack clears as
+  // ctl_rst_n falls
+  assign access = cfg_req && !acked && ctl_alive;
   assign write  = access && cfg_we;
 
   always_comb begin
@@ -178,6 +184,15 @@ module bre_regfile #(
     endcase
   end
 
+  always_ff @(posedge ctl_clk or negedge ctl_clocked_rst_n) begin
+    if (!ctl_clocked_rst_n)
+      acked <= 1'b0;
+    else if (access)
+      acked <= 1'b1;
+    else if (acked && !cfg_req)
+      acked <= 1'b0;
+  end
+
   always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
       cfg_ack   <= 1'b0;
@@ -192,8 +207,11 @@ module bre_regfile #(
   end
 
   // CONFIGURATION REGISTERS
-  always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
-    if (!ctl_rst_n) begin
+  // The committed set has no reset and loads from these registers under commit_write, so every register here
+  // but cfg_ack and cfg_rdata takes the clocked reset. A fall of ctl_rst_n just before a commit's edge then
+  // changes neither the data nor the enable at that edge.
+  always_ff @(posedge ctl_clk or negedge ctl_clocked_rst_n) begin
+    if (!ctl_clocked_rst_n) begin
       w_half      <= RESET_W_HALF;
       slots       <= RESET_S;
       threshold   <= RESET_THRESHOLD;
@@ -225,8 +243,8 @@ module bre_regfile #(
   assign reload_defaults = decide && !clk_ready_sync && !committed_defined;
   assign commit_launch   = ctl_alive && !commit_req && !commit_ack_sync && (commit_go || !clk_ready_sync);
 
-  always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
-    if (!ctl_rst_n)
+  always_ff @(posedge ctl_clk or negedge ctl_clocked_rst_n) begin
+    if (!ctl_clocked_rst_n)
       commit_go <= 1'b0;
     else if (commit_write)
       commit_go <= 1'b1;
@@ -286,8 +304,8 @@ module bre_regfile #(
   assign snap_launch = ctl_alive && !snap_req && !snap_ack_sync;
   assign snap_take   = snap_req && snap_ack_sync;
 
-  always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
-    if (!ctl_rst_n)
+  always_ff @(posedge ctl_clk or negedge ctl_clocked_rst_n) begin
+    if (!ctl_clocked_rst_n)
       snap_req <= 1'b0;
     else if (snap_launch)
       snap_req <= 1'b1;
@@ -295,8 +313,8 @@ module bre_regfile #(
       snap_req <= 1'b0;
   end
 
-  always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
-    if (!ctl_rst_n) begin
+  always_ff @(posedge ctl_clk or negedge ctl_clocked_rst_n) begin
+    if (!ctl_clocked_rst_n) begin
       snap_search     <= 6'd0;
       snap_running    <= 1'b0;
       snap_waiting    <= 1'b0;

@@ -33,7 +33,9 @@ module griffon_bre
 
   // RESETS
   logic clk_rst_n;
+  logic clk_clocked_rst_n;
   logic ctl_domain_rst_n;
+  logic ctl_clocked_rst_n;
 
   // PIN REGISTERS
   logic [7:0] smp_i_q;
@@ -158,17 +160,19 @@ module griffon_bre
 
   // RESET SYNCHRONIZERS
   bre_reset_sync clk_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .sync_rst_n (clk_rst_n)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .sync_rst_n    (clk_rst_n),
+    .clocked_rst_n (clk_clocked_rst_n)
   );
 
   bre_reset_sync ctl_reset_sync (
-    .clk        (ctl_clk),
-    .rst_n      (ctl_rst_n),
-    .test_mode  (test_mode),
-    .sync_rst_n (ctl_domain_rst_n)
+    .clk           (ctl_clk),
+    .rst_n         (ctl_rst_n),
+    .test_mode     (test_mode),
+    .sync_rst_n    (ctl_domain_rst_n),
+    .clocked_rst_n (ctl_clocked_rst_n)
   );
 
   // INPUT REGISTERS
@@ -193,6 +197,7 @@ module griffon_bre
   ) regfile (
     .ctl_clk               (ctl_clk),
     .ctl_rst_n             (ctl_domain_rst_n),
+    .ctl_clocked_rst_n     (ctl_clocked_rst_n),
     .clk_rst_n             (clk_rst_n),
     .cfg_req               (cfg_req),
     .cfg_we                (cfg_we),
@@ -518,6 +523,7 @@ module griffon_bre
   ) mbist (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .clocked_rst_n (clk_clocked_rst_n),
     .scan_en       (scan_en),
     .mbist_en      (mbist_q),
     .bist_fail     (bist_fail),

@@ -170,6 +170,7 @@ module griffon_bre_tb;
   int mbist_rise_cycle = 0;
   int ready_mode = 100;                          // percent of cycles with rec_ready high
   int rst_plan[int];
+  real rst_fall_delay = 0.0;                     // ns after the falling edge of clk at which a planned rst_n falls
   int acq_plan[int];
   int mbist_plan[int];
   int ready_plan[int];
@@ -304,7 +305,15 @@ module griffon_bre_tb;
       ready_mode = ready_plan[cycle];
     if (rst_level != rst_previous && cycle > 1)
       note(rst_level ? "rst_n released" : "rst_n asserted");
-    rst_n = rst_level;
+    if (!rst_level && rst_previous && rst_fall_delay > 0.0)
+      fork
+        begin
+          #(rst_fall_delay);
+          rst_n = 0;
+        end
+      join_none
+    else
+      rst_n = rst_level;
     acq_req = acq_level;
     mbist_en = mbist_level;
 
@@ -736,6 +745,19 @@ module griffon_bre_tb;
       fail($sformatf("COMMIT_BUSY stays 1 after %s", what));
   endtask
 
+  // Polls COMMIT until CLK_READY reads 1, and then lets the model accept acq_req edges
+  task automatic wait_clk_ready(string what);
+    bit [31:0] data;
+    int polls = 0;
+    do begin
+      reg_read(COMMIT, data);
+      polls++;
+    end while (!data[1] && polls < 100);
+    if (!data[1])
+      fail($sformatf("CLK_READY never rose after %s", what));
+    engine.mark_ready();
+  endtask
+
   task automatic commit();
     reg_write(COMMIT, 1);
     engine.commit_written(registers);
@@ -777,19 +799,12 @@ module griffon_bre_tb;
 
   task automatic power_up();
     bit [31:0] data;
-    int polls = 0;
     rst_plan[1] = 0;
     ctl_rst_n = 0;
     repeat (4) @(negedge ctl_clk);
     ctl_rst_n = 1;
     rst_plan[cycle + 3] = 1;
-    do begin
-      reg_read(COMMIT, data);
-      polls++;
-    end while (!data[1] && polls < 100);
-    if (!data[1])
-      fail("CLK_READY never rose after power-up");
-    engine.mark_ready();
+    wait_clk_ready("power-up");
     reg_read(ID, data);
     if (data[31:8] != 24'h474201)
       fail($sformatf("ID reads %h", data));
@@ -1269,8 +1284,6 @@ module griffon_bre_tb;
   // before the reset is not counted after it.
   task automatic reset_after_lock_drop(int late);
     bre_search_model s;
-    bit [31:0] data;
-    int polls = 0;
     int reset_at;
     ready_plan[cycle + 2] = 0;
     start_search(next_start(6), s);
@@ -1280,13 +1293,7 @@ module griffon_bre_tb;
     acq_plan[reset_at] = 0;
     rst_plan[reset_at + 6] = 1;
     wait_cycle(reset_at + 7);
-    do begin
-      reg_read(COMMIT, data);
-      polls++;
-    end while (!data[1] && polls < 100);
-    if (!data[1])
-      fail("CLK_READY never rose after the clk reset");
-    engine.mark_ready();
+    wait_clk_ready("the clk reset");
     check_counters($sformatf("clk reset %0d cycles after the end of window 3, with the lock buffer full", late), 1);
   endtask
 
@@ -1688,6 +1695,7 @@ module griffon_bre_tb;
   task automatic test_mbist_fault();
     bit [31:0] mask;
     bit [31:0] data;
+    int reset_at;
     power_up();
     if (!$value$plusargs("fault_mask=%h", mask)) begin
       fail("the mbist_fault run needs +fault_mask");
@@ -1695,6 +1703,31 @@ module griffon_bre_tb;
     end
     if (!$test$plusargs("sram_fault"))
       fail("the mbist_fault run needs +sram_fault");
+
+    // rst_n in mid-March at a random phase of clk, held for three cycles with mbist_en high: the test is aborted,
+    // the macro model checks the BIST enable rule, and the test runs again in full after the reset
+    mbist_plan[cycle + 3] = 1;
+    reset_at = cycle + 3 + 100 + $urandom_range(0, 4000);
+    wait_cycle(reset_at - 4);
+    rst_fall_delay = period_ns / 2.0 * real'($urandom_range(5, 95)) / 100.0;
+    note($sformatf("rst_n falls %0.3f ns before the clk edge that follows cycle %0d", period_ns / 2.0 - rst_fall_delay,
+                   reset_at));
+    rst_plan[reset_at] = 0;
+    rst_plan[reset_at + 3] = 1;
+    wait_cycle(reset_at + 3);
+    rst_fall_delay = 0.0;
+    mbist_rise_cycle = cycle;
+    wait_clk_ready("the clk reset in a memory test");
+    wait_mbist_done(200000);
+    if (mbist_fail !== 1'b1)
+      fail("mbist_fail stays low with a planted fault in the test after the clk reset");
+    repeat (30) @(negedge ctl_clk);
+    reg_read(ENGINE, data);
+    if (data[25:16] != mask[9:0])
+      fail($sformatf("ENGINE reads %h after the test that followed the clk reset, fail bits expected %b", data,
+                     mask[9:0]));
+    mbist_plan[cycle + 3] = 0;
+    wait_cycles(10);
 
     // a second test after a complete one runs in full again
     repeat (2) begin

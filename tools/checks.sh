@@ -58,6 +58,7 @@ case $suite in
     step floorplan make floorplan-check
     step views make views
     step handoff-sdc tools/handoff_check.sh build/views build/handoff_check
+    step commit-cut tests/resets/run.sh $results/6_final.v build/commit_cut $results/parasitics/slow.spef
     step pin-loads python3 tools/pin_loads.py build/views/griffon_bre_slow.lib build/views/griffon_bre_fast.lib
     wait $signoff_job
     step signoff signoff_result build/signoff_step.log build/signoff_step.rc
