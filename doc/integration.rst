@@ -948,7 +948,10 @@ logic can cause.
    * - rising edge of ``acq_req`` with a record presented
      - the presented record stays until taken; queued records of the old
        search are discarded and not counted as drops. If the engine is
-       already idle, nothing is discarded and the queued records leave first.
+       already idle, nothing is discarded. Each kind of record of the earlier
+       search then leaves ahead of the new search's records of that kind, and
+       a lock record of the new search may pass a waiting fine record of the
+       earlier one.
 
 Parasitics
 ----------

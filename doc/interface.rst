@@ -33,7 +33,7 @@ Ports
      - in
      - 1
      -
-     - control clock, 50 MHz, asynchronous to ``clk``
+     - control clock, at most 50 MHz, asynchronous to ``clk``
    * - ``ctl_rst_n``
      - in
      - 1
@@ -126,8 +126,11 @@ Ports
      - scan chains 0 to 14 on ``clk``, chain 15 on ``ctl_clk``; ``scan_out`` follows the last flop of
        its chain in every mode
 
-``smp_i``, ``smp_q``, ``acq_req`` and ``mbist_en`` are sampled by registers
-at the pins, without a synchronizer, so they must be driven from ``clk``.
+``smp_i``, ``smp_q`` and ``acq_req`` are sampled by registers at the pins,
+without a synchronizer, so they must be driven from ``clk``. ``mbist_en`` is
+taken by one register without a synchronizer, placed near its loads, so it
+must be driven from ``clk`` as well. Its timing is given in the integration
+notes (section "Port budgets and timing").
 The register port inputs have no pin registers. They go straight into the
 access decode, the register writes and the read multiplexer ahead of
 ``cfg_rdata``, so they must be driven from ``ctl_clk``. ``rec_ready`` is
@@ -137,6 +140,12 @@ operation. ``test_mode`` and ``scan_en`` are static: they change only while
 both clocks are stopped or both resets are asserted. ``mbist_en`` rises to
 start a memory test and falls to end it, and it stays 0 in scan test (see
 "Memory BIST").
+
+``ctl_clk`` may stop while ``clk`` runs. The search, the record link and a
+memory test go on, and the register port, the snapshot and a reload after
+``rst_n`` wait until it runs again. A commit transfer that started before the
+stop still reaches the ``clk`` domain, and if ``rst_n`` comes before the
+``clk`` domain has taken it, it serves as the reload.
 
 The scan chains are inserted in the layout and drive ``scan_out`` from the
 last flop of each chain, so ``scan_out`` changes in functional operation as
@@ -190,9 +199,10 @@ the next) only when it is ready and ``mbist_en`` is low.
   commit that has arrived and is not applied yet is applied first. The search
   number steps by one (modulo 64) and is carried by every record of the
   search, so the first search after a ``clk`` reset is number 1. An edge
-  that finds the engine idle cancels nothing: records of the earlier search
-  that still wait behind the presented one are kept and leave ahead of the
-  new search's records.
+  that finds the engine idle cancels nothing. Records of the earlier search
+  are kept, and each kind leaves ahead of the new search's records of that
+  kind. A lock record of the new search may pass a waiting fine record of the
+  earlier one.
 - **Restart.** An accepted edge during a search, or while the engine drains,
   cancels all work of the old search. Records of the old search that are
   queued are discarded, except a record already presented on ``rec_data``,
@@ -202,8 +212,10 @@ the next) only when it is ready and ``mbist_en`` is low.
 - **Fall of acq_req.** A fall closes the open window without a result.
   Windows that are complete still give their lock records, fine estimates and
   history writes; this is the drain. A window is complete when its last
-  sample and the sample after it were both taken with ``acq_req`` high. The
-  engine is idle once the drain has finished.
+  sample and the sample after it were both taken with ``acq_req`` high
+  (``acq_req`` sampled high at the edge at which that sample is on ``smp_i``
+  and ``smp_q``). The drain ends at most 120 cycles after the edge that
+  samples the fall, and the engine is then idle.
 - **Ready after reset.** After a ``clk`` reset the edge detector holds its
   previous value at 0 until the configuration reload is done. An ``acq_req``
   that is sampled high at the edge at which the ``clk`` domain becomes ready
@@ -233,7 +245,9 @@ With ``rec_ready`` held high no record is ever dropped.
 
 Lock record latency: with ``rec_ready`` high, the lock record of a window is
 on ``rec_data`` with ``rec_valid`` high at most 15 cycles after the cycle in
-which the window's last sample is on ``smp_i`` and ``smp_q``.
+which the window's last sample is on ``smp_i`` and ``smp_q``. A lock record
+reaches the link (presented, queued or dropped) 14 cycles after that cycle,
+whatever ``rec_ready`` does, and a fine record 116 cycles after that cycle.
 
 Lock record:
 
@@ -442,9 +456,13 @@ set follows. Once COMMIT_BUSY reads 0 after a commit, the ``clk`` domain
 holds the committed set as its waiting set or has already made it active. CLK_READY is a synchronized copy of the ``clk``
 domain's ready flag. Both are live.
 
+While both clocks run, CLK_READY reads 1 at most 20 ``ctl_clk`` cycles after
+both domains have left reset, and from then until the next reset COMMIT_BUSY
+reads 0 at most 10 ``ctl_clk`` cycles after a commit write.
+
 Registers 0x10 to 0x15 are a snapshot of ``clk`` domain state that the
 register file refreshes continuously over a handshake; a value is at most
-about 12 ``ctl_clk`` cycles old while both domains run. All six registers are
+12 ``ctl_clk`` cycles old while both domains run. All six registers are
 loaded at one ``ctl_clk`` edge from one copy of the state. A read at the edge
 of a refresh returns the value before it, and two reads in turn may come from
 different snapshots. While the ``clk`` domain is in reset the snapshot keeps
@@ -507,8 +525,10 @@ A reset of the ``clk`` domain alone:
 
 - clears the search, the record queues and the counters, drops ``rec_valid``,
   ``mbist_done`` and ``mbist_fail``, clears the BIST fail bits, and sets the
-  search number to 0. A memory test in progress is aborted, and it starts
-  again from the beginning if ``mbist_en`` is high when the reset ends;
+  search number to 0. A memory test in progress or completed is aborted. If
+  ``mbist_en`` is high when the reset ends, a new test starts from the
+  beginning with ``mbist_en`` first sampled high at the third edge after
+  ``rst_n`` rises, without waiting for the reload;
 - once it ends, reloads the committed set from the ``ctl_clk`` domain over the
   commit crossing and makes it active. CLK_READY rises when the reload is
   done, and only then is ``acq_req`` accepted (see "Ready after reset"). The
@@ -589,8 +609,10 @@ Memory BIST
 
 While ``mbist_en`` is high the search is stopped, as by a fall of
 ``acq_req`` without a drain: work in flight is cancelled and only the
-presented and queued records remain. The controller then runs March C- on
-all ten macros in parallel, twice: with solid data (all 0, all 1) and with
+presented and queued records remain. Records that reach the link up to the
+edge after the one at which ``mbist_en`` is first sampled high still leave,
+and later work of the search is cancelled. The controller then runs
+March C- on all ten macros in parallel, twice: with solid data (all 0, all 1) and with
 alternating data (0101 and 1010 across the bits of each word). At the end
 ``mbist_done`` rises, ``mbist_fail`` shows whether any macro failed, and
 the ENGINE fail bits give the macro. Both outputs hold until ``mbist_en`` falls,
@@ -607,7 +629,11 @@ register port through the snapshot some ``ctl_clk`` cycles after
 1, made while ``mbist_done`` is high and with ``ctl_clk`` running.
 
 A fall of ``mbist_en`` before ``mbist_done`` aborts the test, and
-``mbist_done`` stays 0. The controller hands the macros back to the search
+``mbist_done`` stays 0. A fall first sampled at the 5,133rd edge completes
+the test. ``mbist_done`` rises at that edge and falls at the next. The test
+also completes, with ``mbist_done`` rising at the 5,133rd edge, when
+``mbist_en`` is sampled low at the 5,126th edge only and high again at the
+next. The controller hands the macros back to the search
 at the seventh edge after the one at which the fall is sampled, or at the
 5,133rd edge after the one at which ``mbist_en`` was first sampled high if
 that comes first (a fall in the last six cycles of the test). A rising edge
@@ -617,7 +643,9 @@ blocked. The buffer word of those samples then holds test data, so the fine
 record of a detection at offset 0 of slot 0 in frame 0 of that search is
 undefined. An edge one cycle later, or any edge after a complete test,
 starts a normal search. A new rise of ``mbist_en`` after an abort starts the
-test from the beginning.
+test from the beginning. A rise first sampled before the macros are handed
+back starts the test as if ``mbist_en`` were first sampled high at the
+hand-back edge, so ``mbist_done`` then rises up to six edges later.
 
 Requests that meet
 ------------------
@@ -648,7 +676,9 @@ Requests that meet
    * - ``acq_req`` edge during the drain
      - a restart
    * - ``acq_req`` edge while idle with records still queued
-     - the queued records are kept and leave before those of the new search
+     - records of the earlier search are kept, and each kind leaves ahead of the
+       new search's records of that kind, but a lock record of the new search
+       may pass a waiting fine record of the earlier one
    * - ``mbist_en`` rise during a search
      - the search stops; records already queued still leave
    * - ``acq_req`` edge while ``mbist_en`` is high, or at the edge of its rise
