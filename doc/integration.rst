@@ -724,8 +724,10 @@ gives what each does alone, and these are the points the chip relies on.
        edge of ``acq_req``. CLK_READY (register COMMIT, bit 1) shows it.
    * - ``ctl_rst_n``
      - ``cfg_ack`` and ``cfg_rdata`` fall as soon as the pin falls, and the
-       registers return to their reset values. The search, the record link
-       and a memory test go on.
+       registers return to their reset values at the second ``ctl_clk`` edge
+       after it. A commit that the reset cuts leaves the old or the new
+       committed set, never a mix. The search, the record link and a memory
+       test go on.
      - The port acknowledges a request at the seventh rising edge of
        ``ctl_clk`` at the earliest. A ``cfg_req`` that is still high from
        before the reset is served again then, on the reset registers.

@@ -341,12 +341,15 @@ rises, so a read that follows returns the written value. Accesses are
 serial, so two of them never meet.
 
 After ``ctl_rst_n`` rises, the port samples ``cfg_req`` from the seventh
-rising edge of ``ctl_clk`` on: two edges for the reset synchronizer and four
-for the domain's start-up count. A request raised in the first cycle after
-the reset is acknowledged at the seventh edge. A ``ctl_rst_n`` during an
-access drops ``cfg_ack`` at once, and a ``cfg_req`` that is still high when
-the reset ends is served again at the seventh edge, as a new access on the
-reset registers.
+rising edge of ``ctl_clk`` on: three edges for the reset synchronizer and its
+clocked copy (see "Resets") and three for the domain's start-up count. A
+request raised in the first cycle after the reset is acknowledged at the
+seventh edge. A ``ctl_rst_n`` during an access drops ``cfg_ack`` at once,
+and a ``cfg_req`` that is still high when the reset ends is served again at
+the seventh edge, as a new access on the reset registers. The registers keep
+running up to the second edge after the fall, so a request first sampled at
+the first or the second edge after it is carried out, a write included, but
+never acknowledged.
 
 Registers
 ---------
@@ -501,8 +504,11 @@ it started.
 - A commit that arrives while the engine is idle, also during a memory test,
   is made active at the next ``clk`` edge.
 - The commit write loads the committed set at once and starts the transfer at
-  the next ``ctl_clk`` edge. A ``ctl_clk`` reset that begins between those two
-  edges leaves the committed set with the new values but sends nothing, and
+  the next ``ctl_clk`` edge. A ``ctl_rst_n`` that falls before the commit
+  write's edge or between the two edges leaves the committed set with the old
+  or the new values in every bit. A transfer due at the first edge after the
+  fall is still sent. A commit written at the second edge after the fall
+  leaves the committed set with the new values but sends nothing, and
   COMMIT_BUSY then reads 0. The ``clk`` domain keeps its set until the next
   commit, or until a ``clk`` reset reloads the committed set.
 
@@ -513,7 +519,15 @@ Resets
 a synchronizer in their own domain, which leaves reset at the second rising
 edge of its clock after the pin rises. A domain is in reset from the fall of
 its pin until then. No port accepts a transfer while the logic behind it is
-in reset. In the first cycles after a reset:
+in reset.
+
+The registers of the register file, except ``cfg_ack`` and ``cfg_rdata``,
+and the BIST enable of the macros take a clocked copy of their domain's
+reset. It is asserted at the second rising edge after the pin falls and
+released one edge after the rest of the domain. The committed set and the
+commit request have no reset and load from those registers, so a reset that
+falls just before such a load changes neither its data nor its enable at
+that edge. In the first cycles after a reset:
 
 - the pin registers take ``acq_req`` and ``mbist_en`` from the third rising
   edge of ``clk`` after ``rst_n`` rises, and a rising edge of ``acq_req`` is
@@ -536,8 +550,8 @@ A reset of the ``clk`` domain alone:
 
 A reset of the ``ctl_clk`` domain alone:
 
-- holds ``cfg_ack`` low and returns the registers to their reset values.
-  Registers 0x10 to 0x15 read 0 until the first snapshot after the reset. The
+- holds ``cfg_ack`` low and returns the registers to their reset values at
+  the second ``ctl_clk`` edge after the fall. Registers 0x10 to 0x15 read 0 until the first snapshot after the reset. The
   ``clk`` domain, a search and a memory test go on;
 - leaves the committed set as it is, so the search goes on with its active
   configuration and a later ``clk`` reload gets the last committed set. A
@@ -690,12 +704,17 @@ Requests that meet
    * - ``acq_req`` edge at the fall of ``mbist_en`` after ``mbist_done``
      - the search starts normally
    * - ``rst_n`` during a memory test
-     - the test is aborted, and starts again if ``mbist_en`` is high when the reset ends
-   * - ``ctl_rst_n`` between a commit write and the next ``ctl_clk`` edge
-     - the committed set holds the new values, nothing is sent, and COMMIT_BUSY reads 0
+     - the test is aborted, and starts again if ``mbist_en`` is high when the reset ends;
+       the macros' BIST enable falls at the second ``clk`` edge after the fall, two
+       idle cycles after the last March access
+   * - ``ctl_rst_n`` around a commit write
+     - the committed set holds the old or the new set in every bit; a commit written
+       at the second ``ctl_clk`` edge after the fall is not sent, and COMMIT_BUSY then
+       reads 0 (see "Configuration commit")
    * - ``ctl_rst_n`` during a register access
-     - ``cfg_ack`` falls at once; a ``cfg_req`` still high at the end of the reset is
-       served again at the seventh edge
+     - ``cfg_ack`` falls at once; a request first sampled at the first or second edge
+       after the fall is carried out without an acknowledge, and a ``cfg_req`` still
+       high at the end of the reset is served again at the seventh edge
    * - ``rst_n`` and ``ctl_rst_n``, never in reset at the same time
      - the committed set is kept in any order, and the reload after ``rst_n``
        makes the last committed set active (see "Resets")
