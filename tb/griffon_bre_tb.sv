@@ -2060,8 +2060,31 @@ module griffon_bre_tb;
     wait_cycles(100);
     expect_engine(32'h300, 0, "ENGINE after a write without bit 0");
 
+    // cfg_rdata keeps the value loaded at the acknowledge while cfg_req is held, here a COMMIT_BUSY of 1
+    // through the end of the transfer
+    write_config(a);
+    reg_write(COMMIT, 1);
+    engine.commit_written(registers);
+    @(negedge ctl_clk);
+    cfg_req = 1;
+    cfg_addr = COMMIT;
+    while (cfg_ack !== 1'b1)
+      @(negedge ctl_clk);
+    data = cfg_rdata;
+    if (!data[0])
+      fail($sformatf("COMMIT reads %h in the read after the commit write", data));
+    repeat (40) begin
+      @(negedge ctl_clk);
+      if (cfg_rdata !== data || cfg_ack !== 1'b1)
+        fail($sformatf("cfg_rdata changed from %h to %h while the read was held", data, cfg_rdata));
+    end
+    cfg_req = 0;
+    while (cfg_ack !== 1'b0)
+      @(negedge ctl_clk);
+    wait_commit_done("a commit");
+    engine.commit_arrived();
+
     // a short search moves the status registers
-    configure(a);
     full_scale = 1;
     start_search(next_start(4), s);
     wait_cycles(60);

@@ -37,6 +37,8 @@ case $suite in
     step signoff-function signoff run signoff/griffon_bre.toml --only lock,design,bench,coverage,mutants -D variant=$variant -j 8
     step xprop tests/xprop/run.sh build/xprop
     step flow make ci-flow
+    # The synthesised netlist has unbuffered reset nets, which put the race 5.5 to 6.5 ns before the edge
+    step commit-cut env COMMIT_CUT_OFFSETS="5.5 6.5 0.25" tests/resets/run.sh $results/1_2_yosys.v build/commit_cut
     step signoff-early signoff run signoff/griffon_bre.toml --early $results/3_3_place_gp.odb -D variant=$variant -j 8
     ;;
   signoff)
