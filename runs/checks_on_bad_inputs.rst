@@ -159,6 +159,25 @@ placed database; nothing of them is committed except the cases in
        take 0.73%``; the unchanged database passes (trial spares-b's
        database, before the check held port nets, gave the 19 failures of
        the changes then made)
+   * - ``tests/resets/run.sh`` (commit cut by ``ctl_rst_n``)
+     - the synthesised netlist of commit 2dd1c71, before the clocked resets
+       (``make synth`` there), at offsets of 0.25 to 9.75 ns before the
+       acknowledging edge
+     - ``COMMIT CUT FAIL`` with ``3 errors``: at 5.75, 6.0 and 6.25 ns ``the
+       committed set holds neither set (87 bits differ from the old one, 91
+       from the new)`` and the like; at 6.5 ns and beyond the old set, below
+       5.75 ns the new one. The netlist of commit db461fc takes the new set
+       at all 39 offsets
+   * - bench run ``mbist_fault`` (``rst_n`` in mid-March)
+     - the RTL of commit 2dd1c71 with the bench of commit db461fc
+     - ``access in the cycle before A_BIST_EN changed to 0`` from the SRAM
+       model of ``branches[0]`` at the clk edge after ``rst_n`` fell
+       (2.263 ns before the edge that follows cycle 2315)
+   * - bench run ``regs`` (held read)
+     - the RTL with ``acked`` left out of the access decode, as the control
+       mutant that holds it at 0
+     - ``cfg_rdata changed from 00000003 to 00000002 while the read was
+       held``
 
 The bench's own checks were seen to fail on planted faults in a behavioural
 stand-in of the top (18 faults, each failing its run), and the sign-off

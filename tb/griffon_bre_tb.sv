@@ -1723,6 +1723,7 @@ module griffon_bre_tb;
       fail("mbist_fail stays low with a planted fault in the test after the clk reset");
     repeat (30) @(negedge ctl_clk);
     reg_read(ENGINE, data);
+    note($sformatf("mbist_fail %b, BIST fail bits %b", mbist_fail, data[25:16]));
     if (data[25:16] != mask[9:0])
       fail($sformatf("ENGINE reads %h after the test that followed the clk reset, fail bits expected %b", data,
                      mask[9:0]));
