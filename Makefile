@@ -166,13 +166,17 @@ port-timing:
 	$(PYTHON_EXE) tools/port_slack.py $(PORT_TIMING) build/signoff/griffon_bre/timing $(PORT_TIMING)/port_slack.rst
 
 # FULL SIGN-OFF
-# The flow from synthesis to GDS, the ECO on its routed database, then the sign-off command
-# in every mode and corner and the project's own scripts on the ECO's result. It takes hours
-# and runs outside CI.
+# The flow from synthesis to GDS, two rounds of the ECO on its routed database, then the
+# sign-off command in every mode and corner and the project's own scripts on the second
+# round's result. It takes hours and runs outside CI. The second round repairs on the
+# extraction of the first round's result, because the first times the nets that it creates
+# from estimates: in run release-1.2 its own timing read +0.065 ns and sign-off found
+# -0.039 ns behind a buffer that its fanout repair had added.
 signoff:
 	$(MAKE) gds
 	$(MAKE) eco
-	FLOW_VARIANT=$(FLOW_VARIANT)_eco tools/checks.sh signoff
+	$(MAKE) eco FLOW_VARIANT=$(FLOW_VARIANT)_eco
+	FLOW_VARIANT=$(FLOW_VARIANT)_eco_eco tools/checks.sh signoff
 
 clean-flow:
 	rm -rf $(WORK_HOME)/*/ihp-sg13g2/griffon_bre/$(FLOW_VARIANT)

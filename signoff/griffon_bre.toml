@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-variant = "base_eco"
+variant = "base_eco_eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/griffon_bre/$variant/1_2_yosys.v"
