@@ -56,7 +56,7 @@ class Names:
         return "/".join(self.plain.get(re.sub(r"\\(.)", r"\1", segment), segment) for segment in segments)
 
 
-def sdf(text, names):
+def sdf(text, names, shared):
     # Cell delays at the slow corner only: wire delays and timing checks are left out, and the
     # max value of each min::max pair stands for all three
     text = re.sub(r"^\s*\((VOLTAGE|PROCESS|TEMPERATURE) [^\n]*\n", "", text, flags=re.M)
@@ -64,17 +64,30 @@ def sdf(text, names):
     text = re.sub(r"\(([-\d.]+)::([-\d.]+)\)", lambda m: f"({m.group(2)}:{m.group(2)}:{m.group(2)})", text)
     text = re.sub(r"^\s*\(COND [^\n]*\n\s*\(IOPATH [^\n]*\)\)\s*\n", "", text, flags=re.M)
     text = re.sub(r"\(DELAY\s*\(ABSOLUTE\s*\)\s*\)", "", text)
-    return re.sub(r"\(INSTANCE ([^)]+)\)", lambda m: f"(INSTANCE {names.path(m.group(1).strip())})",
-                  without(r"\(CELL\s*\(CELLTYPE \"RM_", without(r"\(TIMINGCHECK\b", text)))
+    text = without(r"\(CELL\s*\(CELLTYPE \"RM_", without(r"\(TIMINGCHECK\b", text))
+    text = without(r"\(CELL\s*\(CELLTYPE \"[^\"]*\"\)\s*\(INSTANCE ([^)]*)\)", text,
+                   lambda match: re.sub(r"\\(.)", r"\1", match.group(1).strip()) in shared)
+    return re.sub(r"\(INSTANCE ([^)]+)\)", lambda m: f"(INSTANCE {names.path(m.group(1).strip())})", text)
 
 
-def without(start_pattern, text):
-    """Drops every parenthesised group that starts with the pattern. The SRAM models have no
-    delays to annotate."""
+def shared_inputs(netlist):
+    """Instances that have one net on two of their pins, as the tied spare cells. Icarus merges
+    such ports and then matches no SDF path from the second of them."""
+    found = set()
+    for match in re.finditer(r"^\s*\w+\s+(\S+)\s*\((.*?)\);", netlist, re.S | re.M):
+        nets = [net.strip() for net in re.findall(r"\.\w+\(([^()]*)\)", match.group(2)) if net.strip()]
+        if len(nets) != len(set(nets)):
+            found.add(match.group(1).lstrip("\\"))
+    return found
+
+
+def without(start_pattern, text, dropped=lambda match: True):
+    """Drops every parenthesised group that starts with the pattern, where dropped() agrees. The
+    SRAM models have no delays to annotate."""
     kept = []
     start = 0
     for match in re.finditer(start_pattern, text):
-        if match.start() < start:
+        if match.start() < start or not dropped(match):
             continue
         depth = 0
         for end in range(match.start(), len(text)):
@@ -129,7 +142,7 @@ def main():
     with open(f"{out}/netlist.v", "w") as file:
         file.write(names.netlist(text))
     with open(f"{out}/delays.sdf", "w") as file:
-        file.write(sdf(delay_text, names))
+        file.write(sdf(delay_text, names, shared_inputs(text)))
 
 
 if __name__ == "__main__":
