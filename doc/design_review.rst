@@ -56,7 +56,8 @@ First review
        estimator. The memory enables are low in the cycle before and after
        every change of ``A_BIST_EN``. A search after BIST needs a new
        ``acq_req`` edge.
-     - ``mbist``; the SRAM models assert the rule in every run
+     - ``mbist``, and ``mbist_fault`` with ``rst_n`` in mid-March; the SRAM
+       models assert the rule in every run
    * - DR-5
      - W = 160 and a burst whose unique word ends at offset 0 of slot 37 with
        slot 36 empty. Slot 36 reports the shoulder at offset 159 every frame
@@ -143,7 +144,8 @@ Second review
        at a commit, and sends it at once to a waiting set in the ``clk``
        domain. A ``ctl_clk`` reset leaves the committed set alone, and a
        reload takes it.
-     - ``commit``, ``ctl_reset``
+     - ``commit``, ``ctl_reset``, and a commit cut by ``ctl_rst_n`` on the
+       netlists with their cell delays (``tests/resets/run.sh``)
    * - DR-14
      - ``acq_req`` falls two cycles after a lock record. Whether the fine
        record still comes, and whether a commit may change the unique word

@@ -10,9 +10,12 @@ The behaviour at the ports is specified in the interface note (Griffon-BRE
 interface). These notes give what the chip needs to place, feed, clock and
 time the block.
 
-The block is signed off as release 1.1. Run release-1.1b was made by
-``make signoff`` from a clean checkout of commit 86d628d, and its release
-sign-off (``signoff run --release``) passes. Every figure in these notes is
+The figures in these notes are those of release 1.1, which is signed off.
+Run release-1.1b was made by ``make signoff`` from a clean checkout of
+commit 86d628d, and its release sign-off (``signoff run --release``)
+passes. Release 1.2 changes what happens at the assertion of a reset
+(interface note, section "Resets"); it was laid out again, is not signed
+off, and its figures are not carried into these notes. Every figure here is
 from run release-1.1b, its routed database or views written from it, and
 names its run where it comes from elsewhere (run release is the sign-off of
 release 1.0, commit 0d0f130). The figures stand in two tables, the one

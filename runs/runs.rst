@@ -280,6 +280,26 @@ named is the one the figure was read with.
      - 0 router markers; sign-off drc clean, the kit's extra rules included
      - 1,334,747 um2, 60.8%
      - ``signoff_3_release_1_1.rst``
+   * - release-1.2
+     - db461fc, ``make signoff`` in a clean checkout (12 threads)
+     - whole flow to GDS, one ECO round, whole sign-off, own scripts
+     - -0.039 (func and mbist, sign-off, 5 endpoints)
+     - -0.106
+     - +0.080
+     - 0
+     - 0 router markers; sign-off drc clean, the kit's extra rules included
+     - 1,332,730 um2, 60.7%
+     - ``signoff_4_release_1_2.rst``
+   * - release-1.2b
+     - second ECO round on release-1.2, then ``tools/checks.sh signoff`` at 7657948
+     - ECO stage, whole sign-off, own scripts
+     - +0.063 (func and mbist, sign-off)
+     - 0
+     - +0.079
+     - 0
+     - 0 router markers; sign-off drc clean, the kit's extra rules included
+     - 1,332,811 um2, 60.7%
+     - ``signoff_4_release_1_2.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size
 and floorplan". The checks that the project writes were each run once on a

@@ -11,7 +11,7 @@ ten SRAM macros (six 256x48 sample buffers, four 256x64 history memories).
 
 ![Layout](runs/griffon_bre_routed.png)
 
-The picture is the routed database of run release-1.1b (its final DEF
+The picture is the routed database of run release-1.2b (its final DEF
 drawn by `tools/layout_picture.py`): the six buffer columns, the history row
 on the south edge with the central channel for the record pins, and the
 Metal5 wires (yellow) that cross the columns. `runs/griffon_bre_placed.png`
@@ -19,39 +19,56 @@ shows the placement of run b6 (`make picture`).
 
 ## Status
 
+Release 1.2 is the design at commit db461fc, with the make recipe of commit
+7657948 (two ECO rounds), laid out and checked in runs release-1.2 and
+release-1.2b (`runs/signoff_4_release_1_2.rst`). It is not signed off.
+Sign-off's run on the second ECO round printed `SIGNOFF OPEN griffon_bre: 28 passed;
+open: mutants`, and the project's scripts `signoff: 15 passed, 0 failed`. The mutant check caught 25 of 30 in its
+draw over all modules against a bar of 26; `signoff/pending` lists that miss
+(see Open), so sign-off reads OPEN on it where it would read FAIL.
+
+Run release-1.2 was `SIGNOFF_RECORD=1 make signoff` in a clean checkout of
+db461fc with an empty build folder. Its sign-off failed `slack` by 0.039 ns
+at five endpoints, behind a buffer that the ECO had added and timed from
+estimates, and `mutants`; two of the project's scripts failed on their own
+faults (a missing status line in the bench, the tied spare cells in the
+SDF), which commits 2ebc1ea and 7657948 mend. Run release-1.2b is the
+second ECO round (`make eco FLOW_VARIANT=base_eco`) on that run's result
+and then `tools/checks.sh signoff` on it at commit 7657948, whose flow
+inputs equal those of db461fc: the steps that `make signoff` of 7657948
+runs after the first round. The commits after 7657948 carry only records,
+this README and documents. The figures below are from run release-1.2b
+unless a row names another run.
+
+Release 1.2 changes two reset behaviours of 1.1, each with a test that fails
+on the RTL of 1.1 and passes on 1.2:
+
+- `rst_n` in mid-March stops the accesses at once and lets `A_BIST_EN` fall
+  two idle cycles later, as an abort by `mbist_en` does, where 1.1 dropped
+  it with the accesses (bench run `mbist_fault`, whose SRAM models check
+  the datasheet's BIST enable rule)
+- a `ctl_rst_n` just before a commit's acknowledging edge leaves the
+  committed set with the old or the new set in every bit, where 1.1 could
+  load reset values or a mix (`tests/resets/run.sh`, a gate-level
+  simulation with the netlist's cell delays, in `make ci` on the
+  synthesised netlist and in `make signoff` on the final netlist)
+
 Release 1.1 is the design at commit 86d628d, signed off in run
-release-1.1b (`runs/signoff_3_release_1_1.rst`): `SIGNOFF_RECORD=1 make
-signoff` in a clean checkout of 86d628d with an empty build folder built
-synthesis to GDS, ran the ECO stage and then the whole `signoff run` and the
-project's scripts. It printed SIGNOFF PASS for griffon_bre and `signoff: 14
-passed, 0 failed`. `signoff run signoff/griffon_bre.toml --release` on the
-same database printed SIGNOFF PASS (30 passed) with `signoff/pending`
-empty, run once sign-off had recorded the new figures; its first start,
-beside sign-off's run, failed only `record`, which compared with release
-1.0's figures (area and power rose with the spare and port cells). The
-commit that follows 86d628d carries only that run's records and figures:
-`runs/`, this README, the figures of `doc/integration.rst` and
-`doc/integration_ports.rst`, and the "covered by" column of the review
-table. The figures below are from run release-1.1b unless a row names
-another run.
+release-1.1b (`runs/signoff_3_release_1_1.rst`): SIGNOFF PASS and
+`signoff: 14 passed, 0 failed`, and `signoff run --release` SIGNOFF PASS
+with `signoff/pending` empty. Release 1.0 is the design at commit 0d0f130,
+signed off in run release (`runs/signoff_2_closing.rst`). Both stay
+buildable from their commits.
 
-Release 1.0 is the design at commit 0d0f130, signed off in run release
-(`runs/signoff_2_closing.rst`), and stays buildable from that commit.
+Since 1.0 the chip team also receives:
 
-Release 1.1 keeps the design and the targets of 1.0 and changes what a chip
-team receives:
-
-- the register file keeps the committed configuration across a reset of
-  either domain alone, so every reload after `rst_n` delivers the last
-  committed set (the RTL change, found by the bench's new reset orders)
-- each corner's parasitics are extracted from the final database by `make
-  parasitics`, and the ECO, the clock and SRAM scripts and the views read
-  them
+- each corner's parasitics, extracted from the final database by `make
+  parasitics`, which the ECO, the clock and SRAM scripts and the views read
 - hand-off SDCs for each mode and corner with plain port delays, made by
   `tools/handoff_sdc.tcl` and read alone in a bare timing session
 - one mean clock arrival for each clock and corner in the SDCs, the views and
   the notes, and the port timing of the views with the 5% derates, beside
-  sign-off's port slack (`runs/views_2_port_slack_tables.rst`)
+  sign-off's port slack
 - every port's buffer or input register at its pin, a buffer at each clock
   pin, the scan chains in bands that start and end at the west end, and 44
   groups of spare cells over every section
@@ -60,50 +77,38 @@ team receives:
 - pin loads that the chip can count on, held on the views by
   `tools/pin_loads.py`, and the current through each supply tap (`make
   tap-currents`)
-- the ECO repairs setup with `test_mode` and `scan_en` held at 0, as the
-  functional modes hold them, and no longer balances the gated clock
-  branches
 
-The first release run of 1.1, run release-1.1 of commit 3094606, failed
-sign-off's `slack` by 0.033 ns at one endpoint; its cause lay in the ECO,
-which commits 061cb51 and 86d628d changed (the record above, and trial
-eco-a).
-
-| target | specification | measured in run release-1.1b (commit 86d628d) | from |
+| target | specification | measured in run release-1.2b (design of commit db461fc) | from |
 |---|---|---|---|
-| main clock, every mode | 7.299 ns (137 MHz) | setup +0.071 ns (slow corner, func and mbist), hold +0.064 ns (fast corner) | signoff `slack` |
+| main clock, every mode | 7.299 ns (137 MHz) | setup +0.063 ns (slow corner, func and mbist, branch 2's phase to its derotator), hold +0.079 ns (fast corner, peak select to history memory 2's `A_DIN[22]`) | signoff `slack` |
 | lock record latency | at most 15 cycles | 14 cycles | bench `workload` in signoff |
 | throughput | at least 1.0 sample per cycle | 1.0 | bench `workload` in signoff |
 | branches | 6 to 8 | 6 | RTL |
-| cells | about 32,000; the `size` check allows 96,000 (1.5 times its setting of 64,000) | 60,799 synthesised cells with buffers and ties aside (64,440 with them), 83,347 placed | signoff `size`, `placement` |
+| cells | about 32,000; the `size` check allows 96,000 (1.5 times its setting of 64,000) | 60,775 synthesised cells with buffers and ties aside (64,449 with them), 83,385 placed | signoff `size`, `placement` |
 | outline | 4:1, die at most 3,615,000 um2 | die 3,764.16 x 960.12 um (3,614,045 um2), core 3,744 x 937.44 um (3.99:1) | signoff `goals`, `placement` |
-| utilization | 52% at the start | 60.8% of the core after routing, macros included, 1.335 mm2 of standard cells | signoff `placement` |
-| clock insertion delay | at most 3.0 ns | 2.520 ns slow, 1.159 ns fast | `make clock` |
-| clock skew | at most 0.6 ns | 0.505 ns slow, 0.199 ns fast, SRAM clock pins included | `make clock` |
-| port registers | within 300 ps of the mean clock arrival | 0.163 ns slow, 0.087 ns fast | `make clock` |
-| SRAM interface | no hold miss at either corner | input hold +0.219 ns slow, +0.064 ns fast, 577 delay cells; read paths +0.071 ns or more at the slow corner | `make macro` |
+| utilization | 52% at the start | 60.7% of the core after routing, macros included, 1.333 mm2 of standard cells | signoff `placement` |
+| clock insertion delay | at most 3.0 ns | 2.671 ns slow, 1.258 ns fast | `make clock` |
+| clock skew | at most 0.6 ns | 0.579 ns slow, 0.314 ns fast, SRAM clock pins included | `make clock` |
+| port registers | within 300 ps of the mean clock arrival | 0.277 ns slow, 0.154 ns fast | `make clock` |
+| SRAM interface | no hold miss at either corner | input hold +0.279 ns slow, +0.079 ns fast, 543 delay cells; read paths +0.083 ns or more at the slow corner | `make macro` |
 | port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port, from the mean clock arrival | met in every mode at the slow and fast corners on the Liberty views | `make port-timing` |
-| pin loads | the interface specification's limits | largest input 6.1 fF (`rec_ready`), largest output 7.7 fF (`rec_valid`) at slow | `tools/pin_loads.py` |
+| pin loads | the interface specification's limits | largest input 7.8 fF (`rec_ready`), largest output 8.7 fF (`rec_data[59]`) at slow | `tools/pin_loads.py` |
 | setup uncertainty, hold | 0.22 ns, 50 ps | in every mode's SDC | signoff `sdc` |
-| slew, capacitance, fanout | Liberty's limits | none over (worst slew 0.457 ns against 0.595 ns at history memory 3's `A_BM[15]`) | signoff `electrical` |
-| power, power virus | | 147.1 mW (52.3 mW clock) | signoff `power` |
-| static IR drop | 1.6% per rail at the virus power, taps as the only sources | 1.506% VDD (18.1 mV), 1.410% VSS (16.9 mV) | signoff `ir` |
-| tap currents | | 22.6 to 26.5 mA a tap at the virus power, at most 33.1 mA at 1.25 times it | `make tap-currents` |
+| slew, capacitance, fanout | Liberty's limits | none over (worst slew 0.452 ns against 0.595 ns at history memory 1's `A_BM[20]`) | signoff `electrical` |
+| power, power virus | | 146.9 mW (52.2 mW clock) | signoff `power` |
+| static IR drop | 1.6% per rail at the virus power, taps as the only sources | 1.515% VDD (18.2 mV), 1.426% VSS (17.1 mV) | signoff `ir` |
+| tap currents | | 22.6 to 26.5 mA a tap at the virus power, at most 33.2 mA at 1.25 times it | `make tap-currents` |
 | DRC, LVS, antenna | clean | clean, the kit's extra DRC rules included | signoff `drc`, `lvs`, `antenna` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff `coverage` |
-| mutants | 85% of 30, 70% of 20 | 86.7% and 80% | signoff `mutants` |
-| memory BIST | every macro covered on the final netlist | a fault in each of the ten macros flagged by `mbist_fail` and its own status bit; the fault-free run passes | `tests/mbist/run.sh` |
+| mutants | 85% of 30, 70% of 20 | 83.3% (missed, listed in `signoff/pending`) and 90% | signoff `mutants` |
+| memory BIST | every macro covered on the final netlist | a fault in each of the ten macros flagged by `mbist_fail` and its own status bit, also in the test that follows a `rst_n` in mid-March; the fault-free run passes | `tests/mbist/run.sh` |
+| reset assertion | committed set old or new in every bit | new set taken at all 40 offsets from 0.1 to 4.0 ns on the final netlist | `tests/resets/run.sh` |
 | hand-off SDCs | read alone by a chip | all nine read in a bare OpenSTA session, 197 ports each | `tools/handoff_check.sh` |
 
-Figures that release 1.1's scripts first gave on run release's database
-(release 1.0), before run release-1.1b:
-
-| figure | before | after | from |
-|---|---|---|---|
-| slow and fast parasitics | the flow's nominal SPEF with `C_UNIT` 1.12 and 0.88 | extracted again per corner, equal to sign-off's to 1e-5 of each net's capacitance | `runs/parasitics_1_cut_resistance.rst` |
-| SRAM read path, slow (`make macro`) | +0.114 ns on the nominal SPEF | +0.049 ns on the slow SPEF | same |
-| SRAM input hold, fast | +0.117 ns | +0.087 ns | same |
-| `clk` mean in the views, slow and fast | 1.925 and 0.873 ns | 2.160 and 0.943 ns, as sign-off's | `runs/views_1_port_slack.rst` |
+The views' port slack beside sign-off's is in
+`runs/views_3_port_slack_tables.rst` (2,028 of 2,364 port sides with a
+slack in both; outputs within -0.121 ns, inputs with a budget within +0.120
+ns).
 
 Closed:
 
@@ -111,39 +116,60 @@ Closed:
   (`doc/design_review.rst`, DR-1 to DR-17 and HR-1 to HR-7)
 - RTL of every unit at full size, and the bench with its bit-exact reference
   model: all runs pass on the RTL and on the synthesised and final netlists
-  (gatesim) in run release-1.1b
-- coverage and mutant bars (99.6% and 99.2%, mutants 86.7% and 80%)
+  (gatesim) in run release-1.2b
+- coverage (99.6% of lines, 99.2% of branches) and the control mutants
+  (18 of 20)
 - the reset orders: `rst_n` alone, `ctl_rst_n` alone, both, and `ctl_rst_n`
   released before, during and after the `clk` reload (bench runs
-  `clk_reset` and `ctl_reset`, on the RTL and on both netlists in run
-  release-1.1b)
-- for release 1.1 (run release-1.1b): one `make signoff` from a clean
-  checkout, setup and hold in func, shift and mbist at every corner, slew,
-  capacitance and fanout, clock skew and insertion, static IR drop with the
-  five taps per rail as the only sources, DRC, LVS, routing, antenna, grid,
-  macros, power, clocks, constraints, SRAM input hold and read paths, the
+  `clk_reset` and `ctl_reset`, on the RTL and on both netlists)
+- the reset assertion: `rst_n` in mid-March (bench run `mbist_fault`) and a
+  commit cut by `ctl_rst_n` at 0.1 to 4.0 ns before its edge on the final
+  netlist with its extracted cell delays (`tests/resets/run.sh`)
+- in run release-1.2b: setup and hold in func, shift and mbist at every
+  corner, slew, capacitance and fanout, clock skew and insertion, static IR
+  drop with the five taps per rail as the only sources, DRC (the kit's extra
+  rules included), LVS, routing, antenna, grid, macros, power, clocks,
+  crossings, equivalence, constraints, SRAM input hold and read paths, the
   scan shift through all 16 chains, the four-state reset check, the memory
-  BIST of every macro on the final netlist, the views and their port
-  timing, the per-corner extraction, the hand-off SDCs and their
-  bare-session check, the single clock mean, the views' port slack beside
-  sign-off's, the pin loads, the tap currents, the port cells, chain ends
-  and spare cells (`tools/check_floorplan.tcl`)
-- release 1.0 (run release)
+  BIST of every macro on the final netlist, the commit cut, the views and
+  their port timing, the hand-off SDCs and their bare-session check, the
+  pin loads, the tap currents, the port cells, chain ends and spare cells
+- releases 1.1 (run release-1.1b) and 1.0 (run release)
 
 Open:
 
-- the block takes 1.88% of the 2% of IR drop on VDD at 1.25 times the virus
-  power, measured from the taps (1.506% times 1.25), which leaves 1.4 mV
-  for the chip's trunks and TopVia2 landings; four or five cuts a tap
-  already drop 14.6 to 17.7 mV by the LEF's cut resistance, and 1.4 mV at
-  32.1 mA would take 50 cuts (`doc/integration.rst`, "IR share")
-- margins that are thin: setup +0.071 ns at branch 2's buffer read, hold
-  +0.064 ns at branch 5's buffer input, IR drop on VDD 18.1 mV against
-  19.2 mV, clock skew 0.505 ns against 0.6 ns at slow
-- the `clk` scan chains start and end 300 to 458 um from their pins, at
-  the nearest flops of their bands east of the register port section; only
-  the `ctl_clk` chain lies within 54 um (the pins' own buffers stand at the
-  pins)
+- release 1.2 is not signed off: sign-off's `mutants` caught 25 of 30 in
+  its draw over all modules, against a bar of 26 (`signoff/pending`). The
+  new survivor is `bre_sram_capture.sv`'s `!bist_en` stuck at 0, which
+  sign-off proved equivalent in release 1.1 and now leaves undecided at its
+  prover's CPU limit, since `A_BIST_EN` no longer shares the controller's
+  reset. No input that the specification allows tells it apart (below),
+  and the design and the draw stay as they are
+- `signoff run --release` was not run on release 1.2, because it allows
+  nothing open
+- the integration notes (`doc/integration.rst`, `doc/integration_ports.rst`)
+  still give the figures of run release-1.1b, the database of release 1.1;
+  only their text on resets, record order and `ctl_clk` is of release 1.2
+- the snapshot's held copy in the `clk` domain has no reset and loads the
+  counters and status that `rst_n` clears at once, under a capture enable
+  that `rst_n` also clears, so a `rst_n` that falls just before a capture
+  edge can leave registers 0x10 to 0x15 with a mix of old and cleared values
+  until the first refresh after the reset. Its sources include `mbist_done`
+  and `mbist_fail`, which the specification clears as the pin falls, so
+  the clocked reset does not serve them. Found by reading the RTL; not
+  mended and not tested
+- the block takes 1.89% of the 2% (1.515% in run release-1.2b times 1.25) of IR drop on VDD at 1.25 times the
+  virus power, measured from the taps, which leaves little for the chip's
+  trunks and TopVia2 landings (`doc/integration.rst`, "IR share", of
+  release 1.1)
+- margins that are thin: setup +0.063 ns at branch 2's derotator, hold
+  +0.079 ns at history memory 2's input, IR drop on VDD 18.2 mV against
+  19.2 mV, clock skew 0.579 ns against 0.6 ns and the port registers 0.277
+  ns from the mean clock arrival against 0.3 ns at slow
+- the `clk` scan chains start and end far from their pins, at the nearest
+  flops of their bands east of the register port section (300 to 458 um in
+  run release-1.1b); only the `ctl_clk` chain lies near its pins (the pins'
+  own buffers stand at the pins)
 - the size, 1.9 times the plan's estimate of about 32,000 cells
   (`doc/plan.rst`, "Size and floorplan")
 - the SRAMs inside, which DRC and LVS take as black boxes, their timing
@@ -151,55 +177,50 @@ Open:
   (`doc/integration.rst`, "Estimates")
 - the hand-off SDCs count input and output delays from the mean clock
   arrival, where sign-off counts an input's maximum and an output's setup
-  from its reference register's late arrival, so they are up to 0.117 ns
-  (`clk`) and 0.037 ns (`ctl_clk`) less strict on inputs at the slow corner
-  than sign-off
+  from its reference register's late arrival, so they are less strict on
+  inputs at the slow corner than sign-off (by up to 0.117 ns on `clk` and
+  0.037 ns on `ctl_clk` in run release-1.1b)
 - the reset bounds (`set_max_delay -ignore_clock_latency` from `rst_n` and
   `ctl_rst_n`) can be checked only by sign-off, since the views fold the
   clock latency into one arc for every mode
 - the mode SDCs for sign-off still read `/opt/signoff/sdc.tcl` from the
   machine's sign-off installation; the hand-off SDCs read no file
-- the changes of `test_mode`, `scan_en` and `mbist_en` are timed in no mode;
-  in the flow's SDC, which leaves them free, setup after the ECO of run
-  release-1.1b reads -0.342 ns at 89 endpoints
+- the changes of `test_mode`, `scan_en` and `mbist_en` are timed in no mode,
+  and the flow's SDC, which leaves them free, reads negative setup slack on
+  them after the ECO
 - the ECO has no sign-off configuration of its own with a `[frozen]`
   table, which an ECO after the release would need
-- the premise that the flow's extraction used the platform's cut
-  resistances did not hold: OpenRCX takes each via's resistance from its LEF
-  definition, so the new extraction equals the old one net for net, and
-  only the clock and SRAM scripts' figures moved (they had read the nominal
-  SPEF at both corners)
+- the commit-cut simulation leaves out wire delays and the cells that carry
+  one net on two pins (the tied spare cells), whose SDF entries Icarus
+  cannot match; it tries one commit per offset at the slow corner only
 
-Mutants that survive the bench (the bars are met), each with the reason
-that no input tells it apart from the design, read from the RTL and not
-proved:
+Mutants that survive the bench, each with the reason that no input tells it
+apart from the design, read from the RTL and not proved:
 
+- `bre_sram_capture.sv`'s `!bist_en` stuck at 0 in `func_read_issued` (new
+  with release 1.2): it changes the capture only for a functional read while
+  `A_BIST_EN` is high. The functional side is blocked from four cycles before
+  `A_BIST_EN` rises to four after it falls, and a `rst_n` that drops the
+  block holds the functional side in reset until after `A_BIST_EN` has
+  fallen. Only a change of `test_mode` in that window, which the
+  specification forbids outside stopped clocks or asserted resets, would
+  release it early
 - the BIST enable falling one cycle earlier (`bre_mbist.sv`, `count ==
   3'd1` inverted), which the macro's rule allows
 - the fine compute stage's busy test and offset enable, and the fine
   estimator's clock-gate enable, not observable while W is at least 128
 - the record link's overflow flag without reset, which the first clock
   edge in reset clears
-- peak select's `!cancel` held at 1: the one extra history write that it
-  makes, in the cycle after a cancel that meets a window's end, stores an
-  entry with its valid bit clear in a slot of the old search. The vote
-  reads only entries of the running search's own frames (the history
-  depth), each written at its window's end after the cancel, so the stray
-  entry is overwritten before it can be read. A prefetch that the write
-  blocks belongs to the cancelled window, whose vote never comes, and a
-  memory test started by the cancel writes every word before it reads.
-- the history's `win_first` test held at 1, so the open slot, macro and
-  depth follow the search control every cycle: those inputs change only
-  when a window starts (at least 128 positions apart) or a search's warmup
-  ends, never in the ten steps after `win_first` in which the history reads
-  them, so outside those steps only an idle macro's address changes
-- the register file's `decide` held at 1 in `reload_defaults` (new with
-  release 1.1): once both domains have been in reset, the mutant loads the
-  reset values as the committed set during the `ctl_clk` reset instead of
-  at the decision after it. The set is the same, and only the cycle at which
-  the reload ends moves, when both resets meet a commit handshake. The
-  specification does not fix that cycle, so no check written from it tells
-  the two apart. The "all" score is 86.7% with it, against a bar of 85%.
+- the register file's `decide` held at 1 in `reload_defaults`: once both
+  domains have been in reset, the mutant loads the reset values as the
+  committed set during the `ctl_clk` reset instead of at the decision after
+  it. The set is the same, and only the cycle at which the reload ends
+  moves, when both resets meet a commit handshake. The specification does
+  not fix that cycle, so no check written from it tells the two apart
+
+Peak select's `!cancel` and the history's `win_first` test, which survived
+in release 1.1 with their reasons given there, were not drawn in release
+1.2's control draw.
 
 ## Use
 
@@ -210,18 +231,23 @@ proved:
 3. `make ci-flow`: synthesis, floorplan, power grid, scan and global
    placement, then the checks of every mode's constraints, of the macros and
    supplies, and of the floorplan and scan targets (`tools/check_floorplan.tcl`)
-4. `signoff run signoff/griffon_bre.toml --early` on the placed database
+4. the commit cut by `ctl_rst_n` on the synthesised netlist with its cell
+   delays, at 5.5 to 6.5 ns before the edge (`tests/resets/run.sh`)
+5. `signoff run signoff/griffon_bre.toml --early` on the placed database
 
 It prints `ci: N passed, N failed` last. The flow stages are also targets of
 their own: `make synth`, `floorplan`, `place`, `cts`, `route` and `gds`.
 
 `make signoff` runs the flow to GDS, the ECO stage on its routed database
-(`make eco`, into the variant `base_eco`) and then `tools/checks.sh
-signoff` on the ECO's result. That starts the whole `signoff run` (every
+(`make eco`, into the variant `base_eco`), a second round of it on that
+result (into `base_eco_eco`), and then `tools/checks.sh signoff` on the
+second round's result. That starts the whole `signoff run` (every
 check, mode and corner) in the background, and beside it runs the
 four-state check, the scan shift simulation through all 16 chains
 (`tests/scan/run.sh`), the memory BIST of each macro on the final netlist
-(`tests/mbist/run.sh`), the clock script at both corners (`make clock`), the
+(`tests/mbist/run.sh`), the commit cut by `ctl_rst_n` on the final netlist
+with its slow parasitics (`tests/resets/run.sh`), the clock script at both
+corners (`make clock`), the
 SRAM interface script at both corners (`make macro`), the floorplan check,
 the hand-off views (`make views`: GDS, LEF with antenna data on its pins,
 Liberty at the slow, typical and fast corners from each corner's own
@@ -249,8 +275,9 @@ Build products go to `build/`, which may be a link to a larger disk.
 
 - `signoff`, the machine's sign-off command, which judges the design
 - OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`)
-- Verilator 5 for the bench, Icarus Verilog 13 for the four-state check and
-  the scan shift simulation
+- Verilator 5 for the bench, Icarus Verilog 13 for the four-state check, the
+  scan shift simulation and the commit-cut simulation, and OpenSTA (`sta`,
+  with OpenROAD) for that simulation's SDF
 - KLayout for the layout picture
 - the IHP SG13G2 PDK with its SRAM macros, from `$PDK_ROOT`
 
