@@ -4,6 +4,8 @@ module bre_clk_config #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,              // reset synchronizer output
+  input  logic                  clocked_rst_n,      // clk reset asserted at a clock edge
+  input  logic                  early_rst_n,        // 0 from the first edge after rst_n falls, a register
   input  logic                  scan_en,
 
   // COMMIT CROSSING
@@ -38,10 +40,11 @@ module bre_clk_config #(
   // ENGINE STATUS
   input  logic                  start,
   input  logic                  idle,
-  input  logic [5:0]            search_num,
-  input  logic                  mbist_done,
-  input  logic                  mbist_fail,
-  input  logic [BRANCHES+3:0]   mbist_macro_fail,
+  input  logic                  status_idle,        // copies on the clocked reset
+  input  logic [5:0]            status_search,
+  input  logic                  status_mbist_done,
+  input  logic                  status_mbist_fail,
+  input  logic [BRANCHES+3:0]   mbist_macro_fail,   // on the clocked reset
   input  logic                  lock_made,
   input  logic                  fine_made,
   input  logic                  fine_busy,
@@ -81,6 +84,9 @@ module bre_clk_config #(
   logic        active_gclk;
   logic        commit_req_sync;
   logic        ctl_alive_sync;
+  logic        status_pending;
+  logic [1:0]  snap_settle;
+  logic        snap_settled;
   logic        snap_req_sync;
   logic        snap_capture;
 
@@ -107,7 +113,7 @@ module bre_clk_config #(
 
   bre_sync snap_req_synchronizer (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (clocked_rst_n),
     .d     (snap_req),
     .q     (snap_req_sync)
   );
@@ -208,8 +214,9 @@ module bre_clk_config #(
   assign launch_nco_spacing = pending ? waiting_nco_spacing : cfg_nco_spacing;
 
   // STATUS COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The counters are read only through the snapshot, so they take the clocked reset
+  always_ff @(posedge clk or negedge clocked_rst_n) begin
+    if (!clocked_rst_n) begin
       locks           <= 16'd0;
       fines           <= 16'd0;
       fine_busy_count <= 16'd0;
@@ -229,24 +236,49 @@ module bre_clk_config #(
     end
   end
 
-  // SNAPSHOT HANDSHAKE
-  assign snap_capture = settled && snap_req_sync && !snap_ack;
+  // SNAPSHOT
+  // The held copy has no reset and keeps its value through a clk reset. Its sources and the handshake that
+  // loads it change only at clock edges: the counters, the status copies and the settle count take the
+  // clocked reset, which asserts at the second edge after rst_n falls. A source can load a value that the
+  // reset is clearing at the first edge after the fall, so the copy is not loaded from that edge on: at the
+  // first edge it takes the sources as they were before the fall. This holds while the reset reaches every
+  // source's inputs through the reset tree after it reaches early_rst_n's register.
+  always_ff @(posedge clk or negedge clocked_rst_n) begin
+    if (!clocked_rst_n) begin
+      status_pending <= 1'b0;
+    end else if (capture) begin
+      status_pending <= 1'b1;
+    end else if (apply) begin
+      status_pending <= 1'b0;
+    end
+  end
+
+  // The snapshot request's synchronizer reads 0 for two cycles after the clocked reset
+  always_ff @(posedge clk or negedge clocked_rst_n) begin
+    if (!clocked_rst_n)
+      snap_settle <= 2'b00;
+    else
+      snap_settle <= {snap_settle[0], 1'b1};
+  end
+
+  assign snap_settled = snap_settle[1];
+
+  assign snap_capture = early_rst_n && snap_settled && snap_req_sync && !snap_ack;
 
   always_ff @(posedge clk) begin
     if (snap_capture)
       snap_ack <= 1'b1;
-    else if (settled && !snap_req_sync)
+    else if (snap_settled && !snap_req_sync)
       snap_ack <= 1'b0;
   end
 
-  // The held copy has no reset and keeps its value through a clk reset
   always_ff @(posedge clk) begin
     if (snap_capture) begin
-      held_search     <= search_num;
-      held_running    <= !idle;
-      held_waiting    <= pending;
-      held_mbist_done <= mbist_done;
-      held_mbist_fail <= mbist_fail;
+      held_search     <= status_search;
+      held_running    <= !status_idle;
+      held_waiting    <= status_pending;
+      held_mbist_done <= status_mbist_done;
+      held_mbist_fail <= status_mbist_fail;
       held_macro_fail <= mbist_macro_fail;
       held_locks      <= locks;
       held_fines      <= fines;

@@ -28,7 +28,9 @@ module bre_mbist #(
   // RESULT
   output logic              mbist_done,
   output logic              mbist_fail,
-  output logic [MACROS-1:0] macro_fail
+  output logic              status_done,    // copies of the results for the snapshot, on the clocked reset
+  output logic              status_fail,
+  output logic [MACROS-1:0] macro_fail      // on the clocked reset
 );
 
   typedef enum logic [2:0] {
@@ -55,6 +57,8 @@ module bre_mbist #(
   logic       last_word;
   logic       element_done;
   logic       run_done;
+  logic       result_set;
+  logic       result_clear;
   logic       hold_addr;
   logic       next_second_op;
   logic [2:0] next_element;
@@ -128,7 +132,6 @@ module bre_mbist #(
       second_op      <= 1'b0;
       mbist_done     <= 1'b0;
       mbist_fail     <= 1'b0;
-      macro_fail     <= '0;
     end else begin
       bist_clear <= 1'b0;
       case (state)
@@ -192,7 +195,6 @@ module bre_mbist #(
               state      <= DONE;
               mbist_done <= 1'b1;
               mbist_fail <= |bist_fail;
-              macro_fail <= bist_fail;
             end else begin
               state <= IDLE;
             end
@@ -204,7 +206,6 @@ module bre_mbist #(
             state      <= IDLE;
             mbist_done <= 1'b0;
             mbist_fail <= 1'b0;
-            macro_fail <= '0;
           end
         end
 
@@ -212,6 +213,28 @@ module bre_mbist #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // RESULTS FOR THE SNAPSHOT
+  // The snapshot's held copy loads from registers that change only at clock edges. These set and clear with
+  // mbist_done and mbist_fail, and take the clocked reset, while the outputs fall as rst_n falls.
+  assign result_set   = state == LEAVE && count == 3'd5 && mbist_en && finished;
+  assign result_clear = state == DONE && !mbist_en;
+
+  always_ff @(posedge gclk or negedge clocked_rst_n) begin
+    if (!clocked_rst_n) begin
+      status_done <= 1'b0;
+      status_fail <= 1'b0;
+      macro_fail  <= '0;
+    end else if (result_set) begin
+      status_done <= 1'b1;
+      status_fail <= |bist_fail;
+      macro_fail  <= bist_fail;
+    end else if (result_clear) begin
+      status_done <= 1'b0;
+      status_fail <= 1'b0;
+      macro_fail  <= '0;
     end
   end
 

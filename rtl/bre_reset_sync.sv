@@ -4,7 +4,8 @@ module bre_reset_sync (
   input  logic rst_n,          // reset pin
   input  logic test_mode,
   output logic sync_rst_n,
-  output logic clocked_rst_n   // asserts at the second edge after the pin falls, releases one edge after sync_rst_n
+  output logic clocked_rst_n,  // asserts at the second edge after the pin falls, releases one edge after sync_rst_n
+  output logic early_rst_n     // 0 from the first edge after the pin falls, one edge after sync_rst_n rises; a register
 );
 
   logic first_stage;
@@ -34,5 +35,6 @@ module bre_reset_sync (
   // The pin drives every reset of the domain in scan test, so the tester controls them directly
   assign sync_rst_n    = test_mode ? rst_n : second_stage;
   assign clocked_rst_n = test_mode ? rst_n : clocked;
+  assign early_rst_n   = second_seen;
 
 endmodule

@@ -4,6 +4,7 @@ module bre_search_ctrl
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    clocked_rst_n,   // clk reset asserted at a clock edge
   input  logic                    acq_q,           // pin register
   input  logic                    mbist_q,         // pin register
   input  logic                    ready,
@@ -17,6 +18,8 @@ module bre_search_ctrl
   output logic                    cancel,
   output logic                    idle,
   output logic [SEARCH_WIDTH-1:0] search_num,
+  output logic                    status_idle,     // copies for the snapshot, on the clocked reset
+  output logic [SEARCH_WIDTH-1:0] status_search,
   output logic                    win_valid,
   output logic                    win_first,
   output logic                    win_last,
@@ -51,6 +54,7 @@ module bre_search_ctrl
   logic                   warmup_done;
   logic [3:0]             drain_count;
   logic [1:0]             fine_pending;   // detections without a fine record or busy pulse yet
+  logic                   next_idle;
   logic                   positions_next;
   logic [7:0]             w_last_pair;
   logic                   offset_at_end;
@@ -95,6 +99,21 @@ module bre_search_ctrl
     end
   end
 
+  // STATUS COPIES
+  // The snapshot's held copy loads from registers that change only at clock edges, so idle and the search
+  // number have copies on the clocked reset. They equal the originals except from the first edge after rst_n
+  // falls until the clocked reset has cleared them.
+  always_ff @(posedge clk or negedge clocked_rst_n) begin
+    if (!clocked_rst_n) begin
+      status_search <= '0;
+      status_idle <= 1'b1;
+    end else begin
+      if (started)
+        status_search <= search_num + 1'b1;
+      status_idle <= next_idle;
+    end
+  end
+
   // SEARCH STATE
   // alive_delay[2] in the cycle ahead of a position's window control tells
   // that the position's sample and the one after it were taken.
@@ -127,6 +146,8 @@ module bre_search_ctrl
   // DRAIN AND IDLE
   // Every detection ends in one fine record or one busy pulse. The estimator
   // drops all its work on cancel.
+  assign next_idle = !start && !alive && drain_count == '0 && fine_pending == '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fine_pending <= '0;
@@ -149,7 +170,7 @@ module bre_search_ctrl
       end else if (drain_count != '0) begin
         drain_count <= drain_count - 1'b1;
       end
-      idle <= !start && !alive && drain_count == '0 && fine_pending == '0;
+      idle <= next_idle;
     end
   end
 

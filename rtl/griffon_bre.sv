@@ -34,6 +34,7 @@ module griffon_bre
   // RESETS
   logic clk_rst_n;
   logic clk_clocked_rst_n;
+  logic clk_early_rst_n;
   logic ctl_domain_rst_n;
   logic ctl_clocked_rst_n;
 
@@ -88,6 +89,8 @@ module griffon_bre
   logic                    cancel;
   logic                    idle;
   logic [SEARCH_WIDTH-1:0] search_num;
+  logic [SEARCH_WIDTH-1:0] status_search;
+  logic                    status_idle;
   logic                    win_valid;
   logic                    win_first;
   logic                    win_last;
@@ -157,6 +160,8 @@ module griffon_bre
   logic              bist_clear;
   logic [MACROS-1:0] bist_fail;
   logic [MACROS-1:0] macro_fail;
+  logic              status_mbist_done;
+  logic              status_mbist_fail;
 
   // RESET SYNCHRONIZERS
   bre_reset_sync clk_reset_sync (
@@ -164,7 +169,8 @@ module griffon_bre
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .sync_rst_n    (clk_rst_n),
-    .clocked_rst_n (clk_clocked_rst_n)
+    .clocked_rst_n (clk_clocked_rst_n),
+    .early_rst_n   (clk_early_rst_n)
   );
 
   bre_reset_sync ctl_reset_sync (
@@ -172,7 +178,8 @@ module griffon_bre
     .rst_n         (ctl_rst_n),
     .test_mode     (test_mode),
     .sync_rst_n    (ctl_domain_rst_n),
-    .clocked_rst_n (ctl_clocked_rst_n)
+    .clocked_rst_n (ctl_clocked_rst_n),
+    .early_rst_n   ()
   );
 
   // INPUT REGISTERS
@@ -238,6 +245,8 @@ module griffon_bre
   ) clk_config (
     .clk                   (clk),
     .rst_n                 (clk_rst_n),
+    .clocked_rst_n         (clk_clocked_rst_n),
+    .early_rst_n           (clk_early_rst_n),
     .scan_en               (scan_en),
     .ctl_alive             (ctl_alive),
     .commit_req            (commit_req),
@@ -266,9 +275,10 @@ module griffon_bre
     .held_fine_drops       (held_fine_drops),
     .start                 (start),
     .idle                  (idle),
-    .search_num            (search_num),
-    .mbist_done            (mbist_done),
-    .mbist_fail            (mbist_fail),
+    .status_idle           (status_idle),
+    .status_search         (status_search),
+    .status_mbist_done     (status_mbist_done),
+    .status_mbist_fail     (status_mbist_fail),
     .mbist_macro_fail      (macro_fail),
     .lock_made             (lock_made),
     .fine_made             (fine_made),
@@ -291,6 +301,7 @@ module griffon_bre
   bre_search_ctrl search_ctrl (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .clocked_rst_n     (clk_clocked_rst_n),
     .acq_q             (acq_q),
     .mbist_q           (mbist_q),
     .ready             (ready),
@@ -304,6 +315,8 @@ module griffon_bre
     .cancel            (cancel),
     .idle              (idle),
     .search_num        (search_num),
+    .status_idle       (status_idle),
+    .status_search     (status_search),
     .win_valid         (win_valid),
     .win_first         (win_first),
     .win_last          (win_last),
@@ -541,6 +554,8 @@ module griffon_bre
     .bist_clear    (bist_clear),
     .mbist_done    (mbist_done),
     .mbist_fail    (mbist_fail),
+    .status_done   (status_mbist_done),
+    .status_fail   (status_mbist_fail),
     .macro_fail    (macro_fail)
   );
 
