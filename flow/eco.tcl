@@ -111,7 +111,17 @@ set_case_analysis 0 $mode_ports
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 puts "Functional modes after setup repair"
 report_violations
-unset_case_analysis $mode_ports
+# In the shift mode's case analysis (test_mode and scan_en at 1, mbist_en at 0) rst_n and
+# ctl_rst_n reach every reset pin through the bypass, within one clock period of the pin.
+# The repair above holds test_mode at 0 and never sees those paths: in the first ECO rounds
+# of run release-1.3, chains of buf_1 fanout buffers on the clk reset net left them at
+# -1.116 ns in sign-off's shift mode at slow.
+set_case_analysis 1 $mode_ports
+set_case_analysis 0 [get_ports mbist_en]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+puts "Shift mode after setup repair"
+report_violations
+unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
 repair_timing -hold -hold_margin 0.12 -verbose
 
 # FANOUT
