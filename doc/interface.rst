@@ -522,12 +522,18 @@ its pin until then. No port accepts a transfer while the logic behind it is
 in reset.
 
 The registers of the register file, except ``cfg_ack`` and ``cfg_rdata``,
-and the BIST enable of the macros take a clocked copy of their domain's
-reset. It is asserted at the second rising edge after the pin falls and
-released one edge after the rest of the domain. The committed set and the
-commit request have no reset and load from those registers, so a reset that
-falls just before such a load changes neither its data nor its enable at
-that edge. In the first cycles after a reset:
+the BIST enable of the macros, and the ``clk`` domain registers from which
+the snapshot of registers 0x10 to 0x15 is taken (the status counters, copies
+of the search number, of the running and waiting flags and of the BIST
+results, and the snapshot request's synchronizer) take a clocked copy of
+their domain's reset. It is asserted at the second rising edge after the pin
+falls and released one edge after the rest of the domain. The committed set
+and the commit request have no reset and load from those registers, so a
+reset that falls just before such a load changes neither its data nor its
+enable at that edge. The snapshot's held copy in the ``clk`` domain also has
+no reset and loads from them, at the first edge after ``rst_n`` falls at the
+latest, so a refresh that meets the fall of ``rst_n`` takes the state before
+the fall in every register. In the first cycles after a reset:
 
 - the pin registers take ``acq_req`` and ``mbist_en`` from the third rising
   edge of ``clk`` after ``rst_n`` rises, and a rising edge of ``acq_req`` is
@@ -724,6 +730,9 @@ Requests that meet
      - the reload waits for the ``ctl_clk`` domain and carries the last committed set
    * - read of registers 0x10 to 0x15 at the edge of a snapshot refresh
      - the value before the refresh; each register read comes from one snapshot
+   * - ``rst_n`` falling at a snapshot refresh
+     - registers 0x10 to 0x15 hold one state of the ``clk`` domain from before the
+       fall, in every register, until the first refresh after the reset
    * - status read and a record on the link
      - the counters step one or two ``clk`` edges after the record, so the read may
        not count it yet

@@ -38,7 +38,7 @@ case $suite in
     step xprop tests/xprop/run.sh build/xprop
     step flow make ci-flow
     # The synthesised netlist has unbuffered reset nets, which put the race 5.5 to 6.5 ns before the edge
-    step commit-cut env COMMIT_CUT_OFFSETS="5.5 6.5 0.25" tests/resets/run.sh $results/1_2_yosys.v build/commit_cut
+    step commit-cut env CUT_OFFSETS="5.5 6.5 0.25" tests/resets/run.sh commit $results/1_2_yosys.v build/commit_cut
     step signoff-early signoff run signoff/griffon_bre.toml --early $results/3_3_place_gp.odb -D variant=$variant -j 8
     ;;
   signoff)
@@ -60,7 +60,10 @@ case $suite in
     step floorplan make floorplan-check
     step views make views
     step handoff-sdc tools/handoff_check.sh build/views build/handoff_check
-    step commit-cut tests/resets/run.sh $results/6_final.v build/commit_cut $results/parasitics/slow.spef
+    # Each simulation reads the SDF before its first trial, for many minutes on the final netlist, so the
+    # offsets are shared among several side by side
+    step commit-cut env CUT_JOBS=4 tests/resets/run.sh commit $results/6_final.v build/commit_cut $results/parasitics/slow.spef
+    step snapshot-cut env CUT_JOBS=6 tests/resets/run.sh snapshot $results/6_final.v build/snapshot_cut $results/parasitics/slow.spef
     step pin-loads python3 tools/pin_loads.py build/views/griffon_bre_slow.lib build/views/griffon_bre_fast.lib
     wait $signoff_job
     step signoff signoff_result build/signoff_step.log build/signoff_step.rc

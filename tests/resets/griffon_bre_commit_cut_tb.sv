@@ -204,7 +204,7 @@ module griffon_bre_commit_cut_tb;
       $finish;
     end
     $sdf_annotate(sdf_file, dut);
-    for (real offset = first; offset <= last + step / 2.0; offset += step)
+    for (real offset = first; offset <= last; offset += step)
       offsets.push_back(offset);
 
     // power-up

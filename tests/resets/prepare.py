@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Prepares a netlist of griffon_bre and its SDF for Icarus, and writes the testbench's taps on the two sets."""
+"""Prepares a netlist of griffon_bre and its SDF for Icarus, and writes the testbenches' taps on the two sets and
+on the snapshot request's synchronizer."""
 import re
 import sys
 
@@ -15,6 +16,9 @@ ACTIVE = [("clk_config", "cfg_w", range(8, 0, -1)), ("clk_config", "cfg_s", rang
           ("clk_config", "cfg_nco_spacing", range(31, -1, -1)), ("clk_config", "cfg_quant", range(3, -1, -1)),
           ("clk_config", "cfg_uw_i", range(31, -1, -1)), ("clk_config", "cfg_uw_q", range(31, -1, -1))]
 SET_BITS = 168
+# (testbench signal, instance, net) of single registers: the snapshot request's synchronizer in the clk domain
+SNAPSHOT = [("snap_first", "clk_config", "snap_req_synchronizer.first_stage"),
+            ("snap_sync", "clk_config", "snap_req_sync")]
 
 
 SDF_KEYWORDS = {
@@ -128,6 +132,34 @@ def taps(text, names):
     return "\n".join(lines) + "\n"
 
 
+def net_taps(text, names):
+    """The flat netlist has each register's net in the top as an escaped name with the instance's path;
+    the synthesised one keeps the instance as a module, with the net inside it."""
+    match = re.search(r"^module\s+griffon_bre\s*\(.*?^endmodule", text, re.S | re.M)
+    if not match:
+        sys.exit("prepare: no module griffon_bre in the netlist")
+    top = match.group(0)
+    wires = set(re.findall(r"^\s*wire\s+\\(\S+)\s*;", top, re.M))
+    instances = set(re.findall(r"^\s*\\?\S+\s+(\w+)\s*\(", top, re.M))
+    lines = []
+    for signal, instance, net in SNAPSHOT:
+        flat = [name for name in (f"{instance}/{net}", f"{instance}.{net}") if name in wires]
+        if flat:
+            lines.append(f"  assign {signal} = dut.{names.plain[flat[0]]};")
+            continue
+        module = re.search(rf"^\s*(\\\S+|\w+)\s+{instance}\s*\(", top, re.M)
+        body = re.search(rf"^module\s+{re.escape(module.group(1))}\s*\(.*?^endmodule", text, re.S | re.M) if module else None
+        if instance not in instances or not body:
+            sys.exit(f"prepare: no net for {instance}.{net} in the netlist")
+        if re.search(rf"^\s*wire\s+{re.escape(net)}\s*;", body.group(0), re.M):
+            lines.append(f"  assign {signal} = dut.{instance}.{net};")
+        elif re.search(rf"^\s*wire\s+\\{re.escape(net)}\s*;", body.group(0), re.M):
+            lines.append(f"  assign {signal} = dut.{instance}.{names.plain[net]};")
+        else:
+            sys.exit(f"prepare: no net for {instance}.{net} in the netlist")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: prepare.py NETLIST SDF OUTDIR")
@@ -139,6 +171,8 @@ def main():
     out = sys.argv[3]
     with open(f"{out}/set_taps.vh", "w") as file:
         file.write(taps(text, names))
+    with open(f"{out}/snap_taps.vh", "w") as file:
+        file.write(net_taps(text, names))
     with open(f"{out}/netlist.v", "w") as file:
         file.write(names.netlist(text))
     with open(f"{out}/delays.sdf", "w") as file:
