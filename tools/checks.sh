@@ -25,8 +25,8 @@ step() {
   fi
 }
 
-# Prints a background run's output and passes when it wrote an exit status of 0.
-signoff_result() {
+# Prints a background job's output and passes when it wrote an exit status of 0.
+background_result() {
   cat "$1"
   [ -s "$2" ] || { echo "no exit status in $2"; return 1; }
   [ "$(cat "$2")" = 0 ]
@@ -46,10 +46,22 @@ case $suite in
     # while the scripts that do not read its results run one by one. Its output is printed
     # when it ends, and the two scripts that read its results follow.
     mkdir -p build
-    rm -f build/signoff_step.log build/signoff_step.rc
+    rm -f build/signoff_step.log build/signoff_step.rc build/commit_cut_step.log build/commit_cut_step.rc \
+      build/snapshot_cut_step.log build/snapshot_cut_step.rc
     ( signoff run signoff/griffon_bre.toml -D variant=$variant -j 8 "${record[@]}" > build/signoff_step.log 2>&1
       echo $? > build/signoff_step.rc ) &
     signoff_job=$!
+    # The reset cuts simulate the final netlist with its slow parasitics. Each simulation reads the
+    # SDF for many minutes before its first trial, so they run beside the rest, their offsets shared
+    # among several simulations.
+    ( env CUT_JOBS=3 tests/resets/run.sh commit $results/6_final.v build/commit_cut $results/parasitics/slow.spef \
+        > build/commit_cut_step.log 2>&1
+      echo $? > build/commit_cut_step.rc ) &
+    commit_cut_job=$!
+    ( env CUT_JOBS=6 tests/resets/run.sh snapshot $results/6_final.v build/snapshot_cut $results/parasitics/slow.spef \
+        > build/snapshot_cut_step.log 2>&1
+      echo $? > build/snapshot_cut_step.rc ) &
+    snapshot_cut_job=$!
     step xprop tests/xprop/run.sh build/xprop
     step scan-shift tests/scan/run.sh $results/6_final.v build/scan
     step mbist tests/mbist/run.sh $results/6_final.v build/mbist
@@ -60,13 +72,13 @@ case $suite in
     step floorplan make floorplan-check
     step views make views
     step handoff-sdc tools/handoff_check.sh build/views build/handoff_check
-    # Each simulation reads the SDF before its first trial, for many minutes on the final netlist, so the
-    # offsets are shared among several side by side
-    step commit-cut env CUT_JOBS=4 tests/resets/run.sh commit $results/6_final.v build/commit_cut $results/parasitics/slow.spef
-    step snapshot-cut env CUT_JOBS=6 tests/resets/run.sh snapshot $results/6_final.v build/snapshot_cut $results/parasitics/slow.spef
     step pin-loads python3 tools/pin_loads.py build/views/griffon_bre_slow.lib build/views/griffon_bre_fast.lib
+    wait $commit_cut_job
+    step commit-cut background_result build/commit_cut_step.log build/commit_cut_step.rc
+    wait $snapshot_cut_job
+    step snapshot-cut background_result build/snapshot_cut_step.log build/snapshot_cut_step.rc
     wait $signoff_job
-    step signoff signoff_result build/signoff_step.log build/signoff_step.rc
+    step signoff background_result build/signoff_step.log build/signoff_step.rc
     step tap-currents make tap-currents
     step port-timing make port-timing
     ;;
