@@ -10,18 +10,25 @@ The behaviour at the ports is specified in the interface note (Griffon-BRE
 interface). These notes give what the chip needs to place, feed, clock and
 time the block.
 
-The figures in these notes are those of release 1.1, which is signed off.
-Run release-1.1b was made by ``make signoff`` from a clean checkout of
-commit 86d628d, and its release sign-off (``signoff run --release``)
-passes. Release 1.2 changes what happens at the assertion of a reset
-(interface note, section "Resets"); it was laid out again, is not signed
-off, and its figures are not carried into these notes. Every figure here is
-from run release-1.1b, its routed database or views written from it, and
-names its run where it comes from elsewhere (run release is the sign-off of
-release 1.0, commit 0d0f130). The figures stand in two tables, the one
-below and the port timing under "Port budgets and timing", and the text
-derives only a few numbers from them. The open items of the block are
-listed once, in the README.
+The figures in these notes are those of run release-1.3b, on the routed
+database of release 1.3. Run release-1.3 was made by ``make signoff`` from a
+clean checkout of commit 190e2a4. It took the flow to GDS and made two ECO
+rounds, and its sign-off failed on the recovery of ``rst_n`` in ``shift`` at
+the slow corner. Run release-1.3b made the two ECO rounds again on the
+routed database of run release-1.3 with the ECO script of commit 35ad974,
+and then ran ``tools/checks.sh signoff`` at commit 1dbb73d. Its sign-off
+printed ``SIGNOFF OPEN griffon_bre (not signed off): 28 passed; open:
+mutants; not applicable: frozen, rebuilt, levels, faults, record``, and the
+scripts printed ``signoff: 15 passed, 1 failed``. The script that failed is
+the memory BIST simulation on the final netlist (``tests/mbist/run.sh``), on
+a missing status line of the bench; run again with the bench's status line
+on the same netlist it passed. Release 1.3 is not signed off: sign-off's
+mutant check is open. Every figure here is from run release-1.3b,
+its routed database or views written from it, and names its run where it
+comes from elsewhere (run release is the sign-off of release 1.0, commit
+0d0f130). The figures stand in two tables, the one below and the port timing
+under "Port budgets and timing", and the text derives only a few numbers
+from them. The open items of the block are listed once, in the README.
 
 Figures
 -------
@@ -30,7 +37,7 @@ Figures
    :header-rows: 1
 
    * - figure
-     - run release-1.1b
+     - run release-1.3b
      - read from
    * - outline (die)
      - 3,764.16 x 960.12 um, 3.614 mm2
@@ -39,45 +46,45 @@ Figures
      - (10.08, 11.34) to (3,754.08, 948.78) um, 3,744 x 937.44 um
      - abstract and floorplan
    * - cells, cell area, utilization
-     - 83,347 placed cells, 1.335 mm2, 60.8% of the core
+     - 83,507 placed cells, 1.335 mm2, 60.8% of the core
      - sign-off ``placement``
    * - worst setup slack, slow corner, every mode
-     - +0.071 ns (``func`` and ``mbist``, from ``A_DOUT[47]`` of branch 2's
+     - +0.064 ns (``func`` and ``mbist``, from ``A_DOUT[44]`` of branch 2's
        buffer to its capture register)
      - sign-off ``slack``
    * - worst hold slack, every corner and mode
-     - +0.064 ns (fast corner, from branch 5's buffer writer to ``A_DIN[43]``
-       of its buffer)
+     - +0.117 ns (fast corner, in every mode, between two registers of
+       branch 1's correlator)
      - sign-off ``slack``
    * - power on the power virus, typical corner (1.2 V, 25 C)
-     - 147.1 mW, of which 52.3 mW clock and 12.7 mW SRAM macros
+     - 147.1 mW, of which 52.2 mW clock and 12.7 mW SRAM macros
      - sign-off ``power``, bench run ``workload``
    * - static IR drop, VDD, at the virus power
-     - 1.506% (18.1 mV) at (3,116.4, 551.4) um, limit 1.6% (19.2 mV)
+     - 1.512% (18.1 mV) at (3,115.9, 559.8) um, limit 1.6% (19.2 mV)
      - sign-off ``ir``
    * - static IR drop, VSS, at the virus power
-     - 1.410% (16.9 mV) at (77.5, 540.2) um, limit 1.6%
+     - 1.401% (16.8 mV) at (116.4, 464.6) um, limit 1.6%
      - sign-off ``ir``
    * - ``clk`` insertion delay, slow and fast
-     - 2.015 to 2.520 ns, and 0.959 to 1.159 ns, over 8,740 registers
+     - 1.901 to 2.400 ns, and 0.857 to 1.092 ns, over 8,754 registers
      - ``make clock``
    * - ``clk`` skew, slow and fast, SRAM clock pins included
-     - 0.505 ns and 0.199 ns (limit 0.6 ns)
+     - 0.499 ns and 0.235 ns (limit 0.6 ns)
      - ``make clock``
    * - ``clk`` mean arrival that the port budgets count from, slow, typical and fast
-     - 2.334, 1.500 and 1.043 ns (section "Clocks")
+     - 2.165, 1.391 and 0.965 ns (section "Clocks")
      - sign-off ``clocks``, ``tools/handoff_sdc.tcl``
    * - ``clk`` port registers from that mean, slow
-     - 0.165 ns at most (``branches[0].branch/derotator.cosine[8]``)
+     - 0.177 ns at most (``acq_q``)
      - sign-off ``clocks``
    * - ``ctl_clk`` insertion delay, slow and fast
-     - 0.719 to 0.768 ns, and 0.309 to 0.357 ns
+     - 0.718 to 0.759 ns, and 0.308 to 0.342 ns
      - ``make clock``
    * - ``ctl_clk`` mean arrival that the port budgets count from, slow, typical and fast
-     - 0.745, 0.481 and 0.335 ns
+     - 0.734, 0.469 and 0.322 ns
      - sign-off ``clocks``, ``tools/handoff_sdc.tcl``
    * - scan chains
-     - 16, of 578, 577 (chains 1 to 14) and 484 (chain 15) flops
+     - 16, of 578 (chains 0 to 14) and 487 (chain 15) flops
      - ``tests/scan/run.sh``
    * - memory BIST
      - ``mbist_done`` 5,134 cycles after ``mbist_en``
@@ -86,8 +93,8 @@ Figures
      - 14 cycles
      - bench run ``workload``
    * - slew and capacitance, slow corner
-     - none over the limits, worst slew 0.457 ns against 0.595 ns (at
-       ``A_BM[15]`` of history memory 3)
+     - none over the limits, worst slew 0.392 ns against 0.595 ns (at
+       ``A_BM[16]`` of history memory 3)
      - sign-off ``electrical``
 
 Outline and pins
@@ -106,16 +113,16 @@ pins lie in the channel between the two middle history memories. No pin is
 on the east edge.
 
 The table below is generated from the abstract and the slow and fast
-timing views of run release-1.1b by ``python3 tools/port_table.py
+timing views of run release-1.3b by ``python3 tools/port_table.py
 build/views/griffon_bre.lef build/views/griffon_bre_slow.lib
 build/views/griffon_bre_fast.lib doc/integration_ports.rst``. Positions are
 the centres of the pin shapes. The capacitance of an input is what the
 chip's driver sees, and that of an output is the block's own load at the
 pin, to which the chip's load adds. The interface note (section "Ports")
 gives the limits that the chip can count on. In the views of run
-release-1.1b every data pin is within them, the largest input being
-``rec_ready`` (6.1 fF at slow) and the largest output ``rec_valid`` (7.7 fF),
-as ``tools/pin_loads.py`` found; ``clk`` presents 12.6 fF, the input of its
+release-1.3b every data pin is within them, the largest input being
+``rec_ready`` (9.2 fF at slow) and the largest output ``rec_data[11]`` (9.6 fF),
+as ``tools/pin_loads.py`` found; ``clk`` presents 13.8 fF, the input of its
 pin buffer. In the views of run release (release 1.0) the first or last
 cell of several ports stood far from the pin, up to 664.5 fF at
 ``scan_out``.
@@ -145,7 +152,7 @@ clock pins get their buffer, an ``sg13g2_buf_8`` named ``clk_pin_buffer``
 or ``ctl_clk_pin_buffer`` with a numeric suffix, once the clock tree
 stands: it drives the tree's root and stands on the free site nearest the
 pin, fixed. The figures below are from the routed database of run
-release-1.1b (centre of the pin shape to the centre of the cell, read with
+release-1.3b (centre of the pin shape to the centre of the cell, read with
 OpenROAD): every port net, the clocks included, joins its pin to one cell,
 its buffer. In run base of release 1.0 a port's wire inside the block was
 up to 580 fF at global route.
@@ -158,15 +165,15 @@ up to 580 fF at global route.
    * - ``smp_i``, ``smp_q``
      - 16.6
    * - ``rec_data``, ``rec_valid``, ``rec_ready``, ``acq_req``
-     - 33.7
+     - 36.1
    * - ``cfg_``
-     - 13.0
+     - 14.5
    * - ``scan_in``, ``scan_out``
-     - 12.9
+     - 13.2
    * - ``mbist_en``, ``mbist_done``, ``mbist_fail``, ``test_mode``, ``scan_en``, resets
-     - 12.8
+     - 14.5
    * - ``clk``, ``ctl_clk``
-     - 39.8, 14.8
+     - 38.0, 12.8
 
 Supply
 ------
@@ -229,15 +236,15 @@ the sign-off configuration.
 Tap currents
 ~~~~~~~~~~~~
 
-The figures below come from sign-off's grid analysis in run release-1.1b
-(the clean ``make signoff`` of commit 86d628d, 147.1 mW at 1.2 V).
+The figures below come from sign-off's grid analysis in run release-1.3b
+(147.1 mW at 1.2 V).
 ``make tap-currents`` adds up, for each tap, the currents of the grid
 segments that leave the landing which the analysis held at the supply. The
 five taps of each rail carry the whole rail current to within 0.02% (VDD
-122.61 mA and VSS 122.62 mA, against 147.1 mW / 1.2 V = 122.61 mA). The
+122.54 mA and VSS 122.54 mA, against 147.1 mW / 1.2 V = 122.55 mA). The
 analysis is static and linear, so the currents at 1.25 times the virus
 power are the measured ones times 1.25. Each tap carries between 22.6 and
-26.5 mA, within 10% of a fifth of the rail.
+26.4 mA, within 10% of a fifth of the rail.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +258,8 @@ power are the measured ones times 1.25. Each tap carries between 22.6 and
    * - VDD
      - 1
      - 374.22
-     - 23.39
-     - 29.24
+     - 23.45
+     - 29.31
      - 4
    * - VDD
      - 2
@@ -263,66 +270,66 @@ power are the measured ones times 1.25. Each tap carries between 22.6 and
    * - VDD
      - 3
      - 1,879.82
-     - 25.70
-     - 32.12
+     - 25.50
+     - 31.87
      - 4
    * - VDD
      - 4
      - 2,632.62
-     - 23.89
-     - 29.86
+     - 23.86
+     - 29.83
      - 4
    * - VDD
      - 5
      - 3,385.42
-     - 25.63
-     - 32.04
+     - 25.73
+     - 32.17
      - 4
    * - VDD
      - all
      -
-     - 122.61
-     - 153.26
+     - 122.54
+     - 153.18
      -
    * - VSS
      - 1
      - 378.62
-     - 22.60
-     - 28.25
+     - 22.64
+     - 28.30
      - 4
    * - VSS
      - 2
      - 1,131.42
-     - 25.79
-     - 32.24
+     - 25.77
+     - 32.21
      - 4
    * - VSS
      - 3
      - 1,884.22
-     - 23.93
-     - 29.91
+     - 23.86
+     - 29.82
      - 4
    * - VSS
      - 4
      - 2,637.02
-     - 26.50
-     - 33.13
+     - 26.38
+     - 32.98
      - 5
    * - VSS
      - 5
      - 3,389.82
-     - 23.80
-     - 29.75
+     - 23.89
+     - 29.86
      - 4
    * - VSS
      - all
      -
-     - 122.62
-     - 153.28
+     - 122.54
+     - 153.17
      -
 
 Sign-off models each tap as a box on the TopMetal1 strap and holds every
-grid node inside the box at the supply. In run release-1.1b every box is 2.2 um
+grid node inside the box at the supply. In run release-1.3b every box is 2.2 um
 wide, the width of the strap, and between 2.2 and 5.04 um long. Each one
 holds exactly one node of the strap, at most 3.94 um from y = 480.06 um, so
 the analysed feed is a point on the strap. From that node most of the
@@ -376,16 +383,16 @@ IR share
 ~~~~~~~~
 
 The specification allows 2% per rail at 1.25 times the virus power, and the
-block was signed off against all of it, as 1.6% at the virus power measured
+block is held to all of it in sign-off, as 1.6% at the virus power measured
 from ideal sources at its taps. At 1.25 times the virus power the block's
-own drop is 1.88% of the 2% on VDD (1.506% in run release-1.1b, times
-1.25, which is 22.6 mV) and 1.76% on VSS (21.2 mV); in run release it was
+own drop is 1.89% of the 2% on VDD (1.512% in run release-1.3b, times
+1.25, which is 22.7 mV) and 1.75% on VSS (21.0 mV); in run release it was
 1.95% on VDD. Both are measured from the taps, so the drop in the chip's
 TopMetal2 trunks and TopVia2 landings comes on top of them. That leaves
-1.4 mV on VDD and 2.8 mV on VSS for the trunks and landings together. By the
-LEF's cut resistance, four or five cuts at a tap already drop 14.6 to
-17.7 mV at these currents, and a VDD landing that drops no more than 1.4 mV
-at 32.1 mA would need 50 cuts. The chip must therefore
+1.3 mV on VDD and 3.0 mV on VSS for the trunks and landings together. By the
+LEF's cut resistance, four or five cuts at a tap already drop 14.5 to
+17.7 mV at these currents, and a VDD landing that drops no more than 1.3 mV
+at 32.2 mA would need 54 cuts. The chip must therefore
 budget its trunks and landings from a larger allowance, or the block's
 share must be cut, which needs a change to the block's grid.
 
@@ -423,9 +430,10 @@ Clocks
 
 ``clk`` (137 MHz) enters on Metal4 at the middle of the north edge and
 ``ctl_clk`` (50 MHz, asynchronous to ``clk``) on Metal3 on the west edge at
-y = 916.02 um. The ``clk`` tree has 2,194 buffers in 9 to 18 levels and
-reaches 8,750 sinks. The ten SRAM clock pins are among them. All ten arrive
-on the early side of the register mean at slow and at fast. The
+y = 920.22 um. The ``clk`` tree has 2,183 buffers in 9 to 16 levels and
+reaches 8,764 sinks. The ten SRAM clock pins are among them. All ten arrive
+on the early side of the register mean at slow, and eight at fast, where the
+buffers of branches 0 and 1 arrive 0.006 and 0.020 ns late. The
 insertion delay and skew are in the figures. The specification allows
 3.0 ns of insertion delay and 0.6 ns of skew at every corner.
 
@@ -448,7 +456,7 @@ This is what ``mean_clock_arrival`` of the sign-off helper returns once the
 SDC's drivers and derates are set. Sign-off's reference registers lie within
 1 ps of it.
 
-.. list-table:: Mean clock arrival, run release-1.1b
+.. list-table:: Mean clock arrival, run release-1.3b
    :header-rows: 1
 
    * - clock
@@ -457,22 +465,22 @@ SDC's drivers and derates are set. Sign-off's reference registers lie within
      - fast (ns)
      - of which the driver's own delay, slow / typical / fast (ns)
    * - ``clk``
-     - 2.334
-     - 1.500
-     - 1.043
-     - 0.017 / 0.011 / 0.008
+     - 2.165
+     - 1.391
+     - 0.965
+     - 0.018 / 0.012 / 0.008
    * - ``ctl_clk``
-     - 0.745
-     - 0.481
-     - 0.335
-     - 0.013 / 0.008 / 0.006
+     - 0.734
+     - 0.469
+     - 0.322
+     - 0.012 / 0.008 / 0.006
 
 The driver stands for the chip's last clock buffer in front of the pin. A
 chip therefore brings the clock of each neighbour that exchanges data with
 the block to its registers at the arrival at the input of that buffer plus
 the mean. Where the chip's buffer differs from ``sg13g2_buf_4``, it times
 the difference with the views. The registers on the block's port paths lie
-close to the mean (at most 0.165 ns from it for ``clk`` at slow, sign-off
+close to the mean (at most 0.177 ns from it for ``clk`` at slow, sign-off
 ``clocks``). The driver's own delay is the arrival midway between early and
 late at the input of the clock pin buffer, read in OpenSTA on the routed
 database with each corner's hand-off SDC. It is small because the pin buffer
@@ -486,8 +494,8 @@ the slower transition that it gives at the pin (0.210 ns on ``clk`` at slow)
 make up the whole difference. The derates, the choice of registers and the
 extraction moved the mean by less than 1 ps (run record views-1).
 
-The Liberty views also carry clock tree path arcs on ``clk``, from 1.999
-to 2.504 ns at slow and from 0.953 to 1.152 ns at fast. They count from the
+The Liberty views also carry clock tree path arcs on ``clk``, from 1.884
+to 2.383 ns at slow and from 0.850 to 1.085 ns at fast. They count from the
 pin with the driver's transition, so they leave out the driver's own delay.
 
 Port budgets and timing
@@ -539,10 +547,10 @@ held to 7.299 ns. Case analysis holds ``test_mode``, ``scan_en`` and
 ``mbist_en`` in every mode (0, 0, 0 in ``func``; 1, 1, 0 in ``shift``; 0, 0,
 1 in ``mbist``), so sign-off times none of their changes. The flow's SDC
 leaves them free, so that the flow repairs shift and BIST paths too, but
-their budgets do not hold there: after the ECO of run release-1.1b its
-worst setup slack was -0.342 ns at 89 endpoints (-0.588 ns in run release,
-run record signoff-2, section "Flow"), while the ECO's own timing with both
-held at 0 read +0.070 ns. ``test_mode`` and ``scan_en`` must therefore change only as the
+their budgets do not hold there: after the second ECO round of run
+release-1.3b its worst setup slack was -0.868 ns at 917 endpoints (-0.588 ns
+in run release, run record signoff-2, section "Flow"), while the ECO's own timing with both
+held at 0 read +0.061 ns. ``test_mode`` and ``scan_en`` must therefore change only as the
 section "Modes and memory BIST" says, and a change of ``mbist_en`` is not
 timed against its budget by any run.
 
@@ -554,9 +562,9 @@ that corner's hand-off SDC of each mode, derates included
 (``tools/port_timing.tcl``). It fails on a negative slack and on a port
 that no case analysis holds and no check reaches. Each row is the worst bit
 of its bus in ``func``. The slack counts from the mean (section "Clocks").
-The figures are from the views of run release-1.1b.
+The figures are from the views of run release-1.3b.
 
-.. list-table:: Port slack of the views in ``func``, run release-1.1b
+.. list-table:: Port slack of the views in ``func``, run release-1.3b
    :header-rows: 1
 
    * - port
@@ -567,23 +575,23 @@ The figures are from the views of run release-1.1b.
    * - ``smp_i[7:0]``
      - ``clk``
      - in 2.9 / 0.0
-     - 2.405 / 0.792
-     - 3.441 / 0.312
+     - 2.472 / 0.815
+     - 3.486 / 0.322
    * - ``smp_q[7:0]``
      - ``clk``
      - in 2.9 / 0.0
-     - 2.399 / 0.765
-     - 3.439 / 0.305
+     - 2.408 / 0.844
+     - 3.466 / 0.330
    * - ``acq_req``
      - ``clk``
      - in 2.9 / 0.0
-     - 2.874 / 0.847
-     - 3.621 / 0.346
+     - 2.844 / 0.893
+     - 3.608 / 0.368
    * - ``rec_ready``
      - ``clk``
      - in 2.9 / 0.0
-     - 0.371 / 1.005
-     - 2.754 / 0.349
+     - 0.374 / 1.077
+     - 2.732 / 0.375
    * - ``mbist_en``
      - ``clk``
      - in 2.9 / 0.0
@@ -592,53 +600,53 @@ The figures are from the views of run release-1.1b.
    * - ``rec_valid``
      - ``clk``
      - out 3.3 / 0.0
-     - 2.495 / 0.803
-     - 3.332 / 0.226
+     - 2.505 / 0.810
+     - 3.326 / 0.238
    * - ``rec_data[63:0]``
      - ``clk``
      - out 3.3 / 0.0
-     - 2.172 / 0.604
-     - 3.192 / 0.166
+     - 2.117 / 0.548
+     - 3.157 / 0.145
    * - ``mbist_done``
      - ``clk``
      - out 3.3 / 0.0
-     - 1.962 / 1.218
-     - 3.091 / 0.425
+     - 1.683 / 1.467
+     - 2.983 / 0.522
    * - ``mbist_fail``
      - ``clk``
      - out 3.3 / 0.0
-     - 2.019 / 1.177
-     - 3.107 / 0.414
+     - 1.795 / 1.376
+     - 3.034 / 0.483
    * - ``cfg_req``
      - ``ctl_clk``
      - in 11.0 / 0.0
-     - 3.817 / 0.430
-     - 6.968 / 0.148
+     - 3.176 / 0.472
+     - 6.706 / 0.161
    * - ``cfg_we``
      - ``ctl_clk``
      - in 11.0 / 0.0
-     - 4.179 / 0.899
-     - 7.107 / 0.324
+     - 3.612 / 1.102
+     - 6.872 / 0.396
    * - ``cfg_addr[7:0]``
      - ``ctl_clk``
      - in 11.0 / 0.0
-     - 2.283 / 1.203
-     - 6.463 / 0.443
+     - 2.325 / 1.061
+     - 6.419 / 0.397
    * - ``cfg_wdata[31:0]``
      - ``ctl_clk``
      - in 11.0 / 0.0
-     - 4.529 / 0.452
-     - 7.244 / 0.147
+     - 3.529 / 0.422
+     - 6.841 / 0.138
    * - ``cfg_ack``
      - ``ctl_clk``
      - out 11.0 / 0.0
-     - 8.117 / 0.463
-     - 8.510 / 0.157
+     - 8.177 / 0.415
+     - 8.536 / 0.136
    * - ``cfg_rdata[31:0]``
      - ``ctl_clk``
      - out 11.0 / 0.0
-     - 8.044 / 0.385
-     - 8.474 / 0.110
+     - 8.076 / 0.398
+     - 8.497 / 0.124
    * - ``test_mode``, ``scan_en``
      - ``clk``
      - in 2.9 / 0.0
@@ -647,62 +655,62 @@ The figures are from the views of run release-1.1b.
    * - ``scan_in[14:0]``
      - ``clk``
      - in 2.9 / 0.0
-     - 2.019 / 0.697
-     - 3.354 / 0.206
+     - 2.454 / 0.678
+     - 3.520 / 0.184
    * - ``scan_out[14:0]``
      - ``clk``
      - out 3.3 / 0.0
-     - 2.344 / 0.606
-     - 3.273 / 0.195
+     - 2.263 / 0.539
+     - 3.234 / 0.185
    * - ``scan_in[15]``
      - ``ctl_clk``
      - in 2.9 / 0.0
-     - 15.767 / 0.792
-     - 16.424 / 0.304
+     - 15.762 / 0.798
+     - 16.422 / 0.308
    * - ``scan_out[15]``
      - ``ctl_clk``
      - out 3.3 / 0.0
-     - 15.806 / 0.472
-     - 16.206 / 0.159
+     - 15.847 / 0.440
+     - 16.233 / 0.138
    * - ``rst_n``
      - ``clk``
      - max delay 7.299
-     - 2.879 / none
-     - 5.544 / none
+     - 2.575 / none
+     - 5.486 / none
    * - ``ctl_rst_n``
      - ``ctl_clk``
      - max delay 7.299
-     - 5.444 / none
-     - 6.568 / none
+     - 5.451 / none
+     - 6.619 / none
 
 Every slack is positive. ``mbist`` gives the same figures. In ``shift`` the
 setup slacks are larger, by 23.6 ns on the ``clk`` ports and 10.9 ns on the
 ``ctl_clk`` ports, the hold slacks are the same, and the resets do not
 change.
 
-The run record signoff-3 (with its tables, generated by
-``tools/port_slack.py``) sets these figures beside sign-off's for every
-port, mode and corner: 2,040 of the 2,364 port sides have a slack in both.
-The outputs of the views are within 0.118 ns of sign-off's and the stricter
-of the two (``rec_data[22]`` setup in ``shift`` at slow). The inputs with a
-budget are up to 0.116 ns less strict (``smp_i[0]`` setup at slow: 2.845 ns
-in the views, 2.729 ns in sign-off). That is the whole of half the derates'
-spread at the reference register, 0.117 ns for ``clk`` at slow: the
+In run release-1.3b, ``tools/port_slack.py`` (the last step of ``make
+port-timing``) sets these figures beside sign-off's for every port, mode and
+corner: 2,022 of the 2,364 port sides have a slack in both. The outputs of
+the views are within 0.109 ns of sign-off's and the stricter of the two
+(``rec_data[62]`` setup in ``shift`` at slow). The inputs with a budget are
+up to 0.108 ns less strict (``scan_in[6]`` setup at slow: 2.613 ns in the
+views, 2.505 ns in sign-off). That is the whole of half the derates'
+spread at the reference register, 0.108 ns for ``clk`` at slow: the
 hand-off SDC counts from the mean, while sign-off counts an input's maximum
 from its reference register's late arrival and the minimum from the early
 one (section "Views"). With every port cell at its pin, the lumped pin load
 no longer adds to it (in run release it added up to 0.101 ns on ``scan_in``,
 481 fF at slow). Inputs whose sign-off figure lies far above the views'
-(down to -3.923 ns on ``cfg_req`` setup at slow, 18 of the 636 input sides)
+(down to -1.817 ns on ``cfg_req`` setup at slow, 18 of the 618 input sides)
 are those that sign-off lists only through endpoints whose worst path starts
 there, which are not their worst; the views are the stricter there.
 
-``rec_ready`` has the least setup slack, 0.371 ns in the views and 0.255 ns
+``rec_ready`` has the least setup slack, 0.374 ns in the views and 0.267 ns
 in sign-off at slow. The resets' bound of 7.299 ns is checked by sign-off
 only. The views' arc for a reset holds the capture register's clock
 latency, which ``-ignore_clock_latency`` cannot take out, and serves every
-mode, so the views' figure says nothing about the bound (2.879 ns at slow,
-where sign-off has 3.672 ns in ``func`` and 0.673 ns in ``shift``).
+mode, so the views' figure says nothing about the bound (2.575 ns at slow,
+where sign-off has 3.428 ns in ``func`` and 0.391 ns in ``shift``).
 
 Resets
 ------
@@ -790,34 +798,30 @@ Scan chains
 The flow inserts 16 scan chains and stitches them by location. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, no chain inverts, and no chain mixes
 clocks. Every flop of the design is on a chain, the synchronizers included
-(9,140 in run release-1.1b). The spare flops are on none.
+(9,157 in run release-1.3b). The spare flops are on none.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each (run release-1.1b)
+     - flops each (run release-1.3b)
      - ports (west edge)
-   * - 0
+   * - 0 to 14
      - ``clk``
      - 578
-     - ``scan_in[0]``, ``scan_out[0]``
-   * - 1 to 14
-     - ``clk``
-     - 577
-     - ``scan_in[1:14]``, ``scan_out[1:14]``
+     - ``scan_in[0:14]``, ``scan_out[0:14]``
    * - 15
      - ``ctl_clk``
-     - 484
+     - 487
      - ``scan_in[15]``, ``scan_out[15]``
 
 Each scan chain leaves its ``scan_in`` pin eastward along the lower half of
 its own band of the strip and returns westward along the upper half, so both
 its ends lie at the west end of the band. The ``clk`` chains start and end
 east of the register port section and the first buffer column, where their
-nearest flops are, 300 to 458 um from the pins in run release-1.1b, and the
-``ctl_clk`` chain within 54 um (the floorplan check on its placement).
+nearest flops are, 307 to 475 um from the pins in run release-1.3b, and the
+``ctl_clk`` chain within 60 um (the floorplan check on its placement).
 
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at 25 MHz
 or slower. In test mode the reset synchronizers are bypassed and the reset
@@ -1018,7 +1022,7 @@ Views
 ``make views`` writes the views into ``build/views`` from the routed
 database. They are built, never committed. The table gives how each view is
 made. The port timing and pin figures in these notes come from the views of
-run release-1.1b.
+run release-1.3b.
 
 .. list-table::
    :header-rows: 1
@@ -1084,15 +1088,15 @@ The mode SDCs in ``constraints`` count the port delays from a reference
 register that the sign-off helper ``/opt/signoff/sdc.tcl`` picks at read
 time, and that helper exists only on the machine that signs the block off.
 They stay as they are for sign-off. For the chip, ``make views`` runs
-``tools/handoff_sdc.tcl`` once for each corner on the signed-off database
+``tools/handoff_sdc.tcl`` once for each corner on the routed database
 with that corner's parasitics. It reads the functional SDC, takes the mean
 of each clock from ``mean_clock_arrival`` with the SDC's drivers and
 derates set, and then writes each mode's SDC again with every command
 resolved:
 
 - port delays as plain numbers, the mean added to every input delay and
-  taken off every output delay (``clk`` at slow: input ``-max`` 5.234 and
-  ``-min`` 2.334 ns, output ``-max`` 0.966 and ``-min`` -2.334 ns)
+  taken off every output delay (``clk`` at slow: input ``-max`` 5.065 and
+  ``-min`` 2.165 ns, output ``-max`` 1.135 and ``-min`` -2.165 ns)
 - the same clocks, clock uncertainties, case analysis, drivers, loads,
   derates, maximum delays and false paths as the mode SDC, each with the
   comment that gives its reason
@@ -1110,15 +1114,15 @@ of one ``griffon_bre`` instance. A session fails on an error, on any warning
 while the SDC is read (OpenSTA only warns when a name matches nothing), on a
 sourced file, a reference pin or a query other than ports and clocks in the
 text, and on any port other than a clock that lacks an input or output delay
-for both edges, early and late. On the views of run release-1.1b all nine
+for both edges, early and late. On the views of run release-1.3b all nine
 passed, with 197 ports each.
 
 Note that a hand-off SDC counts the port delays from the mean itself,
 while sign-off counts them from its reference register's late arrival for
 an input's maximum and an output's setup, and from the early arrival
 otherwise. The two differ by half the derates' spread at that register,
-0.117 ns for ``clk`` and 0.037 ns for ``ctl_clk`` at slow (0.052 and
-0.017 ns at fast) in run release-1.1b: the hand-off SDC is less strict on
+0.108 ns for ``clk`` and 0.037 ns for ``ctl_clk`` at slow (0.048 and
+0.016 ns at fast) in run release-1.3b: the hand-off SDC is less strict on
 the inputs and stricter on the outputs. On run release's database, the flat
 routed database timed with the functional hand-off SDC gave exactly these
 differences from sign-off's slack (run record views-1).

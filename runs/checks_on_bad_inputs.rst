@@ -178,6 +178,25 @@ placed database; nothing of them is committed except the cases in
        mutant that holds it at 0
      - ``cfg_rdata changed from 00000003 to 00000002 while the read was
        held``
+   * - ``tests/resets/run.sh snapshot`` (snapshot cut by ``rst_n``)
+     - the netlist after clock tree synthesis of run release-1.2, the design
+       before the mend (commit db461fc, whose RTL equals that of 758c7e8),
+       with parasitics estimated from placement
+       (``tests/resets/cts_netlist.tcl``), at 0.55, 0.60 and 0.65 ns before
+       the capture edge, three simulations
+     - ``SNAPSHOT CUT FAIL``: at 0.55 ns ``reads during the reset give ENGINE
+       0000003f, LOCKS 00000001, FINES 00000005, ...`` and at 0.60 ns ``ENGINE
+       0000003f, LOCKS 00000000, FINES 00000005, ...``, each ``a mix of the
+       state before (ENGINE 0000003f, LOCKS 00000005, FINES 00000005, ...)
+       and the cleared one``; at 0.65 ns the state before the reset
+   * - ``tests/resets/cts_netlist.tcl``
+     - no ``CTS_RESULTS`` in the environment
+     - ``cts_netlist: CTS_RESULTS is not set``, exit status 1
+   * - bench run ``mbist``, the one-cycle fall of ``mbist_en``
+     - a copy of the RTL with ``mbist.result_clear``'s ``state == DONE``
+       inverted (the mutant check's control draw number 91)
+     - ``ENGINE in the test after a one-cycle fall of mbist_en: index 10
+       reads 00000401, expected 00000000 under mask 03ff0c00``
 
 The bench's own checks were seen to fail on planted faults in a behavioural
 stand-in of the top (18 faults, each failing its run), and the sign-off

@@ -300,6 +300,26 @@ named is the one the figure was read with.
      - 0 router markers; sign-off drc clean, the kit's extra rules included
      - 1,332,811 um2, 60.7%
      - ``signoff_4_release_1_2.rst``
+   * - release-1.3
+     - 190e2a4
+     - sign-off, FAIL (shift recovery)
+     - -1.116 (sign-off, shift)
+     - not read
+     - +0.116
+     - none
+     - 0
+     - 1.335 mm2
+     - ``signoff_5_release_1_3.rst``
+   * - release-1.3b
+     - 1dbb73d (ECO of 35ad974)
+     - sign-off, OPEN (mutants)
+     - +0.064 (sign-off)
+     - not read
+     - +0.117
+     - none
+     - 0
+     - 1.335 mm2
+     - ``signoff_5_release_1_3.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size
 and floorplan". The checks that the project writes were each run once on a

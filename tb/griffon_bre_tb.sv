@@ -1676,6 +1676,8 @@ module griffon_bre_tb;
     expect_engine(32'h03FF_0C00, 32'h0000_0000, "ENGINE in the test after a one-cycle fall of mbist_en");
     wait_mbist_done(200000);
     expect_engine(32'h03FF_0C00, 32'h0000_0400, "ENGINE at the end of the test after a one-cycle fall");
+    reg_read(ENGINE, data);
+    note($sformatf("mbist_fail %b, BIST fail bits %b", mbist_fail, data[25:16]));
     mbist_plan[cycle + 3] = 0;
     wait_cycles(10);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)

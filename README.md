@@ -11,7 +11,7 @@ ten SRAM macros (six 256x48 sample buffers, four 256x64 history memories).
 
 ![Layout](runs/griffon_bre_routed.png)
 
-The picture is the routed database of run release-1.2b (its final DEF
+The picture is the routed database of run release-1.3b (its final DEF
 drawn by `tools/layout_picture.py`): the six buffer columns, the history row
 on the south edge with the central channel for the record pins, and the
 Metal5 wires (yellow) that cross the columns. `runs/griffon_bre_placed.png`
@@ -19,39 +19,42 @@ shows the placement of run b6 (`make picture`).
 
 ## Status
 
-Release 1.2 is the design at commit db461fc, with the make recipe of commit
-7657948 (two ECO rounds), laid out and checked in runs release-1.2 and
-release-1.2b (`runs/signoff_4_release_1_2.rst`). It is not signed off.
-Sign-off's run on the second ECO round printed `SIGNOFF OPEN griffon_bre: 28 passed;
-open: mutants`, and the project's scripts `signoff: 15 passed, 0 failed`. The mutant check caught 25 of 30 in its
-draw over all modules against a bar of 26; `signoff/pending` lists that miss
-(see Open), so sign-off reads OPEN on it where it would read FAIL.
+Release 1.3 is the design at commit 190e2a4 with the ECO script of commit
+35ad974, laid out and checked in runs release-1.3 and release-1.3b
+(`runs/signoff_5_release_1_3.rst`). It is not signed off. Sign-off's run on run release-1.3b printed `SIGNOFF OPEN griffon_bre (not signed off): 28 passed; open: mutants`, and the project's scripts `signoff: 15 passed, 1 failed`: the memory BIST script's fault-free run counted two BIST ends and one status line, because the bench of commit 41fd3f9 runs a second test there (the one-cycle fall of `mbist_en`) without a status line. The bench now prints it, and `tests/mbist/run.sh` run again on run release-1.3b's final netlist printed `MBIST PASS` (all 11 runs). The mutant check caught 25 of 30 in its draw over all modules against a bar of 26; `signoff/pending` lists that miss (see Open).
 
-Run release-1.2 was `SIGNOFF_RECORD=1 make signoff` in a clean checkout of
-db461fc with an empty build folder. Its sign-off failed `slack` by 0.039 ns
-at five endpoints, behind a buffer that the ECO had added and timed from
-estimates, and `mutants`; two of the project's scripts failed on their own
-faults (a missing status line in the bench, the tied spare cells in the
-SDF), which commits 2ebc1ea and 7657948 mend. Run release-1.2b is the
-second ECO round (`make eco FLOW_VARIANT=base_eco`) on that run's result
-and then `tools/checks.sh signoff` on it at commit 7657948, whose flow
-inputs equal those of db461fc: the steps that `make signoff` of 7657948
-runs after the first round. The commits after 7657948 carry only records,
-this README and documents. The figures below are from run release-1.2b
+Run release-1.3 was `SIGNOFF_RECORD=1 make signoff` in a clean checkout of
+190e2a4 with an empty build folder. Its sign-off failed `slack` in the
+shift mode: recovery from `rst_n` through the test bypass, -1.116 ns at 93
+endpoints, which neither ECO round timed, since the ECO repaired setup with
+`test_mode` held at 0. Commit 35ad974 adds a setup repair in the shift
+mode's case analysis. Run release-1.3b made the two ECO rounds of `make
+signoff` again with that script on run release-1.3's routed database, and
+then `tools/checks.sh signoff` at commit 1dbb73d: the steps that `make
+signoff` runs after routing. The commits after 1dbb73d carry the bench's status line for
+the second memory test, `tests/resets/cts_netlist.tcl`, records, this
+README and documents. The figures below are from run release-1.3b
 unless a row names another run.
 
-Release 1.2 changes two reset behaviours of 1.1, each with a test that fails
-on the RTL of 1.1 and passes on 1.2:
+Release 1.3 changes one reset behaviour of 1.2: registers 0x10 to 0x15
+read during a `clk` reset hold one state of the `clk` domain, the one
+before the reset, in every register. The snapshot's held copy loads only
+from registers that change at clock edges (the status counters and copies
+of the search number, the running and waiting flags and the BIST results,
+on the clocked reset) and not from the first `clk` edge after `rst_n`
+falls. In release 1.2 a `rst_n` just before a capture edge could leave a
+mix: the snapshot cut (`tests/resets/run.sh snapshot`) read ENGINE
+0000003f, LOCKS 0, FINES 5 for a state of 0000003f, 5, 5 on the netlist
+after clock tree synthesis of release 1.2 with placement parasitics, at
+0.60 ns before the edge, and passes on release 1.3 (below).
 
-- `rst_n` in mid-March stops the accesses at once and lets `A_BIST_EN` fall
-  two idle cycles later, as an abort by `mbist_en` does, where 1.1 dropped
-  it with the accesses (bench run `mbist_fault`, whose SRAM models check
-  the datasheet's BIST enable rule)
-- a `ctl_rst_n` just before a commit's acknowledging edge leaves the
-  committed set with the old or the new set in every bit, where 1.1 could
-  load reset values or a mix (`tests/resets/run.sh`, a gate-level
-  simulation with the netlist's cell delays, in `make ci` on the
-  synthesised netlist and in `make signoff` on the final netlist)
+Release 1.2 (commit db461fc, runs release-1.2 and release-1.2b,
+`runs/signoff_4_release_1_2.rst`) was not signed off (mutants). It changed
+two reset behaviours of 1.1, each with a test that fails on 1.1: `rst_n` in
+mid-March lets `A_BIST_EN` fall two idle cycles after the last access
+(bench run `mbist_fault`), and a `ctl_rst_n` just before a commit's
+acknowledging edge leaves the committed set old or new in every bit
+(`tests/resets/run.sh commit`).
 
 Release 1.1 is the design at commit 86d628d, signed off in run
 release-1.1b (`runs/signoff_3_release_1_1.rst`): SIGNOFF PASS and
@@ -78,31 +81,31 @@ Since 1.0 the chip team also receives:
   `tools/pin_loads.py`, and the current through each supply tap (`make
   tap-currents`)
 
-| target | specification | measured in run release-1.2b (design of commit db461fc) | from |
+| target | specification | measured in run release-1.3b (design of commit 190e2a4) | from |
 |---|---|---|---|
-| main clock, every mode | 7.299 ns (137 MHz) | setup +0.063 ns (slow corner, func and mbist, branch 2's phase to its derotator), hold +0.079 ns (fast corner, peak select to history memory 2's `A_DIN[22]`) | signoff `slack` |
+| main clock, every mode | 7.299 ns (137 MHz) | setup +0.064 ns (slow corner, func and mbist), +0.391 ns in shift; hold +0.117 ns (fast corner) | signoff `slack` |
 | lock record latency | at most 15 cycles | 14 cycles | bench `workload` in signoff |
 | throughput | at least 1.0 sample per cycle | 1.0 | bench `workload` in signoff |
 | branches | 6 to 8 | 6 | RTL |
-| cells | about 32,000; the `size` check allows 96,000 (1.5 times its setting of 64,000) | 60,775 synthesised cells with buffers and ties aside (64,449 with them), 83,385 placed | signoff `size`, `placement` |
+| cells | about 32,000; the `size` check allows 96,000 (1.5 times its setting of 64,000) | 60,884 synthesised cells with buffers and ties aside (64,545 with them), 83,507 placed | signoff `size`, `placement` |
 | outline | 4:1, die at most 3,615,000 um2 | die 3,764.16 x 960.12 um (3,614,045 um2), core 3,744 x 937.44 um (3.99:1) | signoff `goals`, `placement` |
-| utilization | 52% at the start | 60.7% of the core after routing, macros included, 1.333 mm2 of standard cells | signoff `placement` |
-| clock insertion delay | at most 3.0 ns | 2.671 ns slow, 1.258 ns fast | `make clock` |
-| clock skew | at most 0.6 ns | 0.579 ns slow, 0.314 ns fast, SRAM clock pins included | `make clock` |
-| port registers | within 300 ps of the mean clock arrival | 0.277 ns slow, 0.154 ns fast | `make clock` |
-| SRAM interface | no hold miss at either corner | input hold +0.279 ns slow, +0.079 ns fast, 543 delay cells; read paths +0.083 ns or more at the slow corner | `make macro` |
+| utilization | 52% at the start | 60.8% of the core after routing, macros included, 1.335 mm2 of standard cells | signoff `placement` |
+| clock insertion delay | at most 3.0 ns | 2.400 ns slow, 1.092 ns fast | `make clock` |
+| clock skew | at most 0.6 ns | 0.499 ns slow, 0.235 ns fast, SRAM clock pins included | `make clock` |
+| port registers | within 300 ps of the mean clock arrival | 0.177 ns slow, 0.094 ns fast | `make clock` |
+| SRAM interface | no hold miss at either corner | input hold +0.335 ns slow, +0.121 ns fast; read paths +0.064 ns or more at the slow corner | `make macro` |
 | port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port, from the mean clock arrival | met in every mode at the slow and fast corners on the Liberty views | `make port-timing` |
-| pin loads | the interface specification's limits | largest input 7.8 fF (`rec_ready`), largest output 8.7 fF (`rec_data[59]`) at slow | `tools/pin_loads.py` |
+| pin loads | the interface specification's limits | largest input 9.2 fF (`rec_ready`), largest output 9.6 fF (`rec_data[11]`) at slow | `tools/pin_loads.py` |
 | setup uncertainty, hold | 0.22 ns, 50 ps | in every mode's SDC | signoff `sdc` |
-| slew, capacitance, fanout | Liberty's limits | none over (worst slew 0.452 ns against 0.595 ns at history memory 1's `A_BM[20]`) | signoff `electrical` |
-| power, power virus | | 146.9 mW (52.2 mW clock) | signoff `power` |
-| static IR drop | 1.6% per rail at the virus power, taps as the only sources | 1.515% VDD (18.2 mV), 1.426% VSS (17.1 mV) | signoff `ir` |
-| tap currents | | 22.6 to 26.5 mA a tap at the virus power, at most 33.2 mA at 1.25 times it | `make tap-currents` |
+| slew, capacitance, fanout | Liberty's limits | none over | signoff `electrical` |
+| power, power virus | | 147.1 mW (52.2 mW clock) | signoff `power` |
+| static IR drop | 1.6% per rail at the virus power, taps as the only sources | 1.512% VDD (18.1 mV), 1.401% VSS | signoff `ir` |
+| tap currents | | 22.6 to 26.4 mA a tap at the virus power | `make tap-currents` |
 | DRC, LVS, antenna | clean | clean, the kit's extra DRC rules included | signoff `drc`, `lvs`, `antenna` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff `coverage` |
 | mutants | 85% of 30, 70% of 20 | 83.3% (missed, listed in `signoff/pending`) and 90% | signoff `mutants` |
-| memory BIST | every macro covered on the final netlist | a fault in each of the ten macros flagged by `mbist_fail` and its own status bit, also in the test that follows a `rst_n` in mid-March; the fault-free run passes | `tests/mbist/run.sh` |
-| reset assertion | committed set old or new in every bit | new set taken at all 40 offsets from 0.1 to 4.0 ns on the final netlist | `tests/resets/run.sh` |
+| memory BIST | every macro covered on the final netlist | a fault in each of the ten macros flagged by `mbist_fail` and its own status bit; the fault-free run passes (script run again after the bench's status line, see Status) | `tests/mbist/run.sh` |
+| reset assertion | committed set old or new in every bit; registers 0x10 to 0x15 during a `clk` reset one state in every bit | commit cut: new set at all 40 offsets from 0.1 to 4.0 ns; snapshot cut: the state before the reset at all 61 offsets from 0 to 3 ns, on the final netlist | `tests/resets/run.sh` |
 | hand-off SDCs | read alone by a chip | all nine read in a bare OpenSTA session, 197 ports each | `tools/handoff_check.sh` |
 
 The views' port slack beside sign-off's is in
@@ -116,16 +119,19 @@ Closed:
   (`doc/design_review.rst`, DR-1 to DR-17 and HR-1 to HR-7)
 - RTL of every unit at full size, and the bench with its bit-exact reference
   model: all runs pass on the RTL and on the synthesised and final netlists
-  (gatesim) in run release-1.2b
+  (gatesim) in run release-1.3b
 - coverage (99.6% of lines, 99.2% of branches) and the control mutants
   (18 of 20)
 - the reset orders: `rst_n` alone, `ctl_rst_n` alone, both, and `ctl_rst_n`
   released before, during and after the `clk` reload (bench runs
   `clk_reset` and `ctl_reset`, on the RTL and on both netlists)
-- the reset assertion: `rst_n` in mid-March (bench run `mbist_fault`) and a
-  commit cut by `ctl_rst_n` at 0.1 to 4.0 ns before its edge on the final
-  netlist with its extracted cell delays (`tests/resets/run.sh`)
-- in run release-1.2b: setup and hold in func, shift and mbist at every
+- the reset assertion: `rst_n` in mid-March (bench run `mbist_fault`), a
+  commit cut by `ctl_rst_n` at 0.1 to 4.0 ns before its edge, and a
+  snapshot cut by `rst_n` at 0 to 3 ns before the capture edge, on the final
+  netlist with its extracted cell delays (`tests/resets/run.sh`); the
+  snapshot cut fails on release 1.2's netlist after clock tree synthesis
+  and passes on release 1.3's (`runs/signoff_5_release_1_3.rst`)
+- in run release-1.3b: setup and hold in func, shift and mbist at every
   corner, slew, capacitance and fanout, clock skew and insertion, static IR
   drop with the five taps per rail as the only sources, DRC (the kit's extra
   rules included), LVS, routing, antenna, grid, macros, power, clocks,
@@ -138,37 +144,39 @@ Closed:
 
 Open:
 
-- release 1.2 is not signed off: sign-off's `mutants` caught 25 of 30 in
+- release 1.3 is not signed off: sign-off's `mutants` caught 25 of 30 in
   its draw over all modules, against a bar of 26 (`signoff/pending`). The
-  new survivor is `bre_sram_capture.sv`'s `!bist_en` stuck at 0, which
-  sign-off proved equivalent in release 1.1 and now leaves undecided at its
-  prover's CPU limit, since `A_BIST_EN` no longer shares the controller's
-  reset. No input that the specification allows tells it apart (below),
-  and the design and the draw stay as they are
-- `signoff run --release` was not run on release 1.2, because it allows
-  nothing open
-- the integration notes (`doc/integration.rst`, `doc/integration_ports.rst`)
-  still give the figures of run release-1.1b, the database of release 1.1;
-  only their text on resets, record order and `ctl_clk` is of release 1.2
-- the snapshot's held copy in the `clk` domain has no reset and loads the
-  counters and status that `rst_n` clears at once, under a capture enable
-  that `rst_n` also clears, so a `rst_n` that falls just before a capture
-  edge can leave registers 0x10 to 0x15 with a mix of old and cleared values
-  until the first refresh after the reset. Its sources include `mbist_done`
-  and `mbist_fail`, which the specification clears as the pin falls, so
-  the clocked reset does not serve them. Found by reading the RTL; not
-  mended and not tested
-- the block takes 1.89% of the 2% (1.515% in run release-1.2b times 1.25) of IR drop on VDD at 1.25 times the
+  survivor that release 1.2 added is `bre_sram_capture.sv`'s `!bist_en`
+  stuck at 0, which sign-off proved equivalent in release 1.1 and now leaves
+  undecided at its prover's CPU limit. No input that the specification
+  allows tells it apart (below), and the design and the draw stay as they
+  are
+- `signoff run --release` was not run on release 1.3, because it allows
+  nothing open; run release-1.3b's placement and routing are run
+  release-1.3's, and a clean `make signoff` of the landed commit was not
+  repeated
+- the project's scripts of run release-1.3b printed `1 failed` (the memory
+  BIST script, on the bench's missing status line); the script passed when
+  run again on that netlist, but the whole `tools/checks.sh signoff` was not
+  run again
+- the snapshot's capture guard (`early_rst_n`) relies on the reset reaching
+  every source of the held copy after it reaches the synchronizer's
+  `second_seen` register; no timing check covers that order. On the final
+  netlist of release 1.2 the snapshot cut found no window at all (0 to 3.05
+  ns by 0.05, 1.30 to 1.65 ns by 0.01), where OpenSTA places one at about
+  1.4 to 1.6 ns: the simulation leaves out wire delays, so it shows the
+  fault only on the netlist after clock tree synthesis
+- on the synthesised netlists the snapshot bench's fine estimator made no
+  record in Icarus and the engine did not drain (both designs; not traced)
+- the block takes 1.89% of the 2% (1.512% in run release-1.3b times 1.25) of IR drop on VDD at 1.25 times the
   virus power, measured from the taps, which leaves little for the chip's
   trunks and TopVia2 landings (`doc/integration.rst`, "IR share", of
   release 1.1)
-- margins that are thin: setup +0.063 ns at branch 2's derotator, hold
-  +0.079 ns at history memory 2's input, IR drop on VDD 18.2 mV against
-  19.2 mV, clock skew 0.579 ns against 0.6 ns and the port registers 0.277
-  ns from the mean clock arrival against 0.3 ns at slow
+- margins that are thin: setup +0.064 ns at slow in func and mbist, IR
+  drop on VDD 18.1 mV against 19.2 mV (run release-1.3b)
 - the `clk` scan chains start and end far from their pins, at the nearest
-  flops of their bands east of the register port section (300 to 458 um in
-  run release-1.1b); only the `ctl_clk` chain lies near its pins (the pins'
+  flops of their bands east of the register port section (307 to 475 um in
+  run release-1.3b); only the `ctl_clk` chain lies near its pins (the pins'
   own buffers stand at the pins)
 - the size, 1.9 times the plan's estimate of about 32,000 cells
   (`doc/plan.rst`, "Size and floorplan")
