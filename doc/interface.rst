@@ -414,7 +414,7 @@ Bits not listed read 0. Reset values apply after ``ctl_rst_n``.
      - ENGINE
      - RO
      - 0
-     - [5:0] search number, [8] search running or draining, [9] commit waiting in the ``clk`` domain,
+     - [5:0] search number, [8] search running or draining, [9] commit or reload waiting in the ``clk`` domain,
        [10] mbist_done, [11] mbist_fail, [BRANCHES+19:16] BIST fail per macro, buffers of branches 0 to
        ``BRANCHES``-1 first, then history macros 0 to 3 (bits 25:16 at 6 branches), valid while bit 10 is 1
        and 0 otherwise

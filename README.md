@@ -170,8 +170,7 @@ Open:
   record in Icarus and the engine did not drain (both designs; not traced)
 - the block takes 1.89% of the 2% (1.512% in run release-1.3b times 1.25) of IR drop on VDD at 1.25 times the
   virus power, measured from the taps, which leaves little for the chip's
-  trunks and TopVia2 landings (`doc/integration.rst`, "IR share", of
-  release 1.1)
+  trunks and TopVia2 landings (`doc/integration.rst`, "IR share")
 - margins that are thin: setup +0.064 ns at slow in func and mbist, IR
   drop on VDD 18.1 mV against 19.2 mV (run release-1.3b)
 - the `clk` scan chains start and end far from their pins, at the nearest
@@ -186,8 +185,8 @@ Open:
 - the hand-off SDCs count input and output delays from the mean clock
   arrival, where sign-off counts an input's maximum and an output's setup
   from its reference register's late arrival, so they are less strict on
-  inputs at the slow corner than sign-off (by up to 0.117 ns on `clk` and
-  0.037 ns on `ctl_clk` in run release-1.1b)
+  inputs at the slow corner than sign-off (by up to 0.108 ns on `clk` and
+  0.037 ns on `ctl_clk` in run release-1.3b)
 - the reset bounds (`set_max_delay -ignore_clock_latency` from `rst_n` and
   `ctl_rst_n`) can be checked only by sign-off, since the views fold the
   clock latency into one arc for every mode
