@@ -1310,6 +1310,8 @@ module griffon_bre_tb;
     int release_at;
     bit [31:0] data;
     bit [31:0] engine_first;
+    int polls;
+    int running;
     int locks_before;
     int fines_before;
     power_up();
@@ -1376,6 +1378,30 @@ module griffon_bre_tb;
     reset_order("before", make_config(136, 5, 0, 32'h0311_0000, 32'h00A0_0000, 9, UW_D_I, UW_D_Q), c);
     reset_order("during", make_config(152, 4, 0, START_CENTRED, SPACING_128, 8, UW_A_I, UW_A_Q), b);
     reset_order("after", make_config(128, 5, 0, 32'h0100_0000, 32'h0080_0000, 7, UW_C_I, UW_C_Q), a);
+
+    // A clk reset of an idle engine with acq_req low: every snapshot from before the fall to 100 cycles after the
+    // release shows no search running or draining (ENGINE bit 8), since the reset clears the search.
+    acq_plan[cycle + 2] = 0;
+    drain();
+    reg_expect(ENGINE, 32'h100, 32'h0, "ENGINE before the idle clk reset");
+    reset_at = cycle + 4;
+    release_at = reset_at + 20;
+    rst_plan[reset_at] = 0;
+    rst_plan[release_at] = 1;
+    wait_cycle(reset_at);
+    polls = 0;
+    running = 0;
+    while (cycle < release_at + 100) begin
+      reg_read(ENGINE, data);
+      polls++;
+      if (data[8])
+        running++;
+    end
+    note($sformatf("idle clk reset: %0d ENGINE reads, %0d with bit 8 set", polls, running));
+    if (running > 0)
+      fail($sformatf("%0d of %0d ENGINE reads around a clk reset of an idle engine show a search running or draining",
+                     running, polls));
+    wait_clk_ready("the idle clk reset");
   endtask
 
   // One reset of each domain, neither inside the other. The search waiting for the reload must run on the last
