@@ -1,12 +1,14 @@
 # BRIDGE CONFLICTS
 # A column bridge can end beside a core strap of its own net that reaches the same TopMetal1
-# strap. Closer than the Metal5 spacing the pair breaks M5.b, and the two vias stand closer
-# than the TopVia1 spacing (TV1.a, TV1.b). The gap is filled with Metal5, so that the bridge
-# joins the strap, whose via then serves both, and the bridge's own via is removed. A gap
-# below the spacing holds no signal wire, so the fill touches no routing.
+# strap. Both are 1.4 um wide and run side by side over the strap's 2.2 um, so they must stand
+# 0.24 um apart (M5.e: beside a line wider than 0.39 um over a run of more than 1.0 um), and
+# closer than that their two vias also stand closer than the TopVia1 spacing (TV1.a, TV1.b).
+# The gap is filled with Metal5, so that the bridge joins the strap, whose via then serves
+# both, and the bridge's own via is removed. A gap below 0.24 um holds no signal wire (0.2 um
+# wide and 0.21 um from each side), so the fill touches no routing.
 set block [ord::get_db_block]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
-set spacing [ord::microns_to_dbu 0.21]
+set spacing [ord::microns_to_dbu 0.24]
 set via_clearance [ord::microns_to_dbu 0.5]
 
 set columns {}

@@ -46,6 +46,8 @@ case $suite in
     # while the scripts that do not read its results run one by one. Its output is printed
     # when it ends, and the two scripts that read its results follow.
     mkdir -p build
+    # The reset cuts below read the slow parasitics of this variant, which no earlier stage extracts
+    step parasitics make parasitics
     rm -f build/signoff_step.log build/signoff_step.rc build/commit_cut_step.log build/commit_cut_step.rc \
       build/snapshot_cut_step.log build/snapshot_cut_step.rc
     ( signoff run signoff/griffon_bre.toml -D variant=$variant -j 8 "${record[@]}" > build/signoff_step.log 2>&1
@@ -73,6 +75,9 @@ case $suite in
     step views make views
     step handoff-sdc tools/handoff_check.sh build/views build/handoff_check
     step pin-loads python3 tools/pin_loads.py build/views/griffon_bre_slow.lib build/views/griffon_bre_fast.lib
+    # Rule M5.e (and Mn.e on Metal2 to Metal4), which the kit's deck in sign-off's drc does not report
+    mkdir -p build/wide_spacing
+    step wide-spacing "${PYTHON_EXE:-python3}" tools/wide_spacing.py $results/6_final.gds griffon_bre --report build/wide_spacing/markers.txt
     wait $commit_cut_job
     step commit-cut background_result build/commit_cut_step.log build/commit_cut_step.rc
     wait $snapshot_cut_job
