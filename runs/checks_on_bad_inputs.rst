@@ -197,6 +197,18 @@ placed database; nothing of them is committed except the cases in
        inverted (the mutant check's control draw number 91)
      - ``ENGINE in the test after a one-cycle fall of mbist_en: index 10
        reads 00000401, expected 00000000 under mask 03ff0c00``
+   * - bench run ``clk_reset``, the clk reset of an idle engine
+     - a copy of the RTL with ``drain_count``'s reset value in
+       ``bre_search_ctrl`` changed from 0 to all ones (line 163)
+     - ``2 of 12 ENGINE reads around a clk reset of an idle engine show a
+       search running or draining``
+   * - ``tools/wide_spacing.py`` (Mn.e on Metal2 to Metal5)
+     - the final GDS of run release-1.3c (a clean ``make signoff`` of
+       commit 990f69c), where column bridges stand 0.215 um from core
+       straps
+     - eight ``Metal5 gap ... space 0.215 um`` lines, among them ``Metal5
+       gap 142.270 701.890 144.470 702.105``, then ``WIDE SPACING FAIL 8``;
+       230 pairs inside the SRAM layouts were counted apart
 
 The bench's own checks were seen to fail on planted faults in a behavioural
 stand-in of the top (18 faults, each failing its run), and the sign-off

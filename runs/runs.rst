@@ -320,6 +320,26 @@ named is the one the figure was read with.
      - 0
      - 1.335 mm2
      - ``signoff_5_release_1_3.rst``
+   * - release-1.3c
+     - 990f69c
+     - sign-off, OPEN (mutants)
+     - +0.064 (sign-off)
+     - not read
+     - +0.117
+     - none
+     - sign-off drc clean; 8 Mn.e markers (``tools/wide_spacing.py``)
+     - 1.335 mm2
+     - ``signoff_6_release_1_4.rst``
+   * - release-1.4
+     - bf437a6
+     - sign-off, OPEN (mutants)
+     - +0.051 (sign-off)
+     - not read
+     - +0.062
+     - none
+     - 0
+     - 1.333 mm2
+     - ``signoff_6_release_1_4.rst``
 
 The cell count by unit of the first synthesis is in the plan, section "Size
 and floorplan". The checks that the project writes were each run once on a

@@ -11,7 +11,7 @@ ten SRAM macros (six 256x48 sample buffers, four 256x64 history memories).
 
 ![Layout](runs/griffon_bre_routed.png)
 
-The picture is the routed database of run release-1.3b (its final DEF
+The picture is the routed database of run release-1.4 (its final DEF
 drawn by `tools/layout_picture.py`): the six buffer columns, the history row
 on the south edge with the central channel for the record pins, and the
 Metal5 wires (yellow) that cross the columns. `runs/griffon_bre_placed.png`
@@ -19,22 +19,41 @@ shows the placement of run b6 (`make picture`).
 
 ## Status
 
-Release 1.3 is the design at commit 190e2a4 with the ECO script of commit
-35ad974, laid out and checked in runs release-1.3 and release-1.3b
-(`runs/signoff_5_release_1_3.rst`). It is not signed off. Sign-off's run on run release-1.3b printed `SIGNOFF OPEN griffon_bre (not signed off): 28 passed; open: mutants`, and the project's scripts `signoff: 15 passed, 1 failed`: the memory BIST script's fault-free run counted two BIST ends and one status line, because the bench of commit 41fd3f9 runs a second test there (the one-cycle fall of `mbist_en`) without a status line. The bench now prints it, and `tests/mbist/run.sh` run again on run release-1.3b's final netlist printed `MBIST PASS` (all 11 runs). The mutant check caught 25 of 30 in its draw over all modules against a bar of 26; `signoff/pending` lists that miss (see Open).
+Release 1.4 is the RTL of release 1.3 (commit 190e2a4) laid out with the
+power grid of commit bf437a6, in run release-1.4: `SIGNOFF_RECORD=1 make
+signoff` in a clean checkout of bf437a6 with an empty build folder
+(`runs/signoff_6_release_1_4.rst`). It is not signed off. Sign-off printed `SIGNOFF OPEN griffon_bre (not
+signed off): 28 passed; open: mutants`, and the project's scripts
+`signoff: 17 passed, 1 failed`: the pin-load script failed on
+`rec_data[10]`, whose load in the slow view is 11.0 fF against the limit of
+10 fF, 7.4 fF of it coupling to the wires routed beside it (see Open). The
+mutant check caught 25 of 30 in its draw over all modules against a bar of
+26; `signoff/pending` lists that miss. The commits after bf437a6 carry
+records, this README and documents only. The figures below are from run
+release-1.4 unless a row names another run.
 
-Run release-1.3 was `SIGNOFF_RECORD=1 make signoff` in a clean checkout of
-190e2a4 with an empty build folder. Its sign-off failed `slack` in the
-shift mode: recovery from `rst_n` through the test bypass, -1.116 ns at 93
-endpoints, which neither ECO round timed, since the ECO repaired setup with
-`test_mode` held at 0. Commit 35ad974 adds a setup repair in the shift
-mode's case analysis. Run release-1.3b made the two ECO rounds of `make
-signoff` again with that script on run release-1.3's routed database, and
-then `tools/checks.sh signoff` at commit 1dbb73d: the steps that `make
-signoff` runs after routing. The commits after 1dbb73d carry the bench's status line for
-the second memory test, `tests/resets/cts_netlist.tcl`, records, this
-README and documents. The figures below are from run release-1.3b
-unless a row names another run.
+Release 1.4 differs from 1.3 in the power grid alone: a column bridge (a
+buffer column's Metal5 supply stripe extended to the nearest TopMetal1
+strap of its net) that ends less than 0.24 um from a core Metal5 strap of
+its net is joined to it (`flow/bridge_conflicts.tcl`), as rule M5.e needs
+beside lines wider than 0.39 um over a parallel run of more than 1.0 um.
+Release 1.3's layout breaks M5.e at eight such places (0.215 um over
+2.2 um), which sign-off's `drc` does not report: the kit's KLayout deck
+that it runs makes no marker where both lines of a pair are wide.
+`tools/wide_spacing.py` checks Mn.e on Metal2 to Metal5 in `make signoff`;
+it printed `WIDE SPACING FAIL 8` on the GDS of run release-1.3c (a clean
+`make signoff` of commit 990f69c, with run release-1.3b's sign-off
+figures) and `WIDE SPACING PASS` on run release-1.4's. Bench run
+`clk_reset` reads ENGINE around a `clk` reset of an idle engine, which
+catches a reset value of all ones in the search control's drain count.
+
+Release 1.3 (runs release-1.3 and release-1.3b,
+`runs/signoff_5_release_1_3.rst`) was not signed off (mutants). Its
+sign-off on run release-1.3b printed `SIGNOFF OPEN griffon_bre (not signed
+off): 28 passed; open: mutants`. Run release-1.3 had failed `slack` in the
+shift mode (recovery from `rst_n` through the test bypass, -1.116 ns at 93
+endpoints), which the ECO of commit 35ad974 repairs in the shift mode's
+case analysis.
 
 Release 1.3 changes one reset behaviour of 1.2: registers 0x10 to 0x15
 read during a `clk` reset hold one state of the `clk` domain, the one
@@ -81,34 +100,34 @@ Since 1.0 the chip team also receives:
   `tools/pin_loads.py`, and the current through each supply tap (`make
   tap-currents`)
 
-| target | specification | measured in run release-1.3b (design of commit 190e2a4) | from |
+| target | specification | measured in run release-1.4 (commit bf437a6) | from |
 |---|---|---|---|
-| main clock, every mode | 7.299 ns (137 MHz) | setup +0.064 ns (slow corner, func and mbist), +0.391 ns in shift; hold +0.117 ns (fast corner) | signoff `slack` |
+| main clock, every mode | 7.299 ns (137 MHz) | setup +0.051 ns (slow corner, func and mbist), shift recovery +0.577 ns; hold +0.062 ns (fast corner) | signoff `slack` |
 | lock record latency | at most 15 cycles | 14 cycles | bench `workload` in signoff |
 | throughput | at least 1.0 sample per cycle | 1.0 | bench `workload` in signoff |
 | branches | 6 to 8 | 6 | RTL |
-| cells | about 32,000; the `size` check allows 96,000 (1.5 times its setting of 64,000) | 60,884 synthesised cells with buffers and ties aside (64,545 with them), 83,507 placed | signoff `size`, `placement` |
+| cells | about 32,000; the `size` check allows 96,000 (1.5 times its setting of 64,000) | 60,884 synthesised cells with buffers and ties aside (64,545 with them), 83,336 placed | signoff `size`, `placement` |
 | outline | 4:1, die at most 3,615,000 um2 | die 3,764.16 x 960.12 um (3,614,045 um2), core 3,744 x 937.44 um (3.99:1) | signoff `goals`, `placement` |
-| utilization | 52% at the start | 60.8% of the core after routing, macros included, 1.335 mm2 of standard cells | signoff `placement` |
-| clock insertion delay | at most 3.0 ns | 2.400 ns slow, 1.092 ns fast | `make clock` |
-| clock skew | at most 0.6 ns | 0.499 ns slow, 0.235 ns fast, SRAM clock pins included | `make clock` |
-| port registers | within 300 ps of the mean clock arrival | 0.177 ns slow, 0.094 ns fast | `make clock` |
-| SRAM interface | no hold miss at either corner | input hold +0.335 ns slow, +0.121 ns fast; read paths +0.064 ns or more at the slow corner | `make macro` |
+| utilization | 52% at the start | 60.7% of the core after routing, macros included, 1.333 mm2 of standard cells | signoff `placement` |
+| clock insertion delay | at most 3.0 ns | 2.318 ns slow, 1.044 ns fast | `make clock` |
+| clock skew | at most 0.6 ns | 0.395 ns slow, 0.190 ns fast, SRAM clock pins included | `make clock` |
+| port registers | within 300 ps of the mean clock arrival | 0.150 ns slow, 0.076 ns fast | `make clock` |
+| SRAM interface | no hold miss at either corner | input hold +0.252 ns slow, +0.062 ns fast; read paths +0.053 ns or more at the slow corner | `make macro` |
 | port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port, from the mean clock arrival | met in every mode at the slow and fast corners on the Liberty views | `make port-timing` |
-| pin loads | the interface specification's limits | largest input 9.2 fF (`rec_ready`), largest output 9.6 fF (`rec_data[11]`) at slow | `tools/pin_loads.py` |
+| pin loads | the interface specification's limits | largest input 7.7 fF (`rec_ready`); output `rec_data[10]` 11.0 fF at slow, over its 10 fF limit (missed, see Open) | `tools/pin_loads.py` |
 | setup uncertainty, hold | 0.22 ns, 50 ps | in every mode's SDC | signoff `sdc` |
 | slew, capacitance, fanout | Liberty's limits | none over | signoff `electrical` |
-| power, power virus | | 147.1 mW (52.2 mW clock) | signoff `power` |
-| static IR drop | 1.6% per rail at the virus power, taps as the only sources | 1.512% VDD (18.1 mV), 1.401% VSS | signoff `ir` |
+| power, power virus | | 147.0 mW (52.2 mW clock) | signoff `power` |
+| static IR drop | 1.6% per rail at the virus power, taps as the only sources | 1.510% VDD (18.1 mV), 1.395% VSS | signoff `ir` |
 | tap currents | | 22.6 to 26.4 mA a tap at the virus power | `make tap-currents` |
-| DRC, LVS, antenna | clean | clean, the kit's extra DRC rules included | signoff `drc`, `lvs`, `antenna` |
+| DRC, LVS, antenna | clean | clean, the kit's extra DRC rules included; Mn.e (wide-line spacing) on Metal2 to Metal5 clean | signoff `drc`, `lvs`, `antenna`; `tools/wide_spacing.py` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff `coverage` |
 | mutants | 85% of 30, 70% of 20 | 83.3% (missed, listed in `signoff/pending`) and 90% | signoff `mutants` |
-| memory BIST | every macro covered on the final netlist | a fault in each of the ten macros flagged by `mbist_fail` and its own status bit; the fault-free run passes (script run again after the bench's status line, see Status) | `tests/mbist/run.sh` |
+| memory BIST | every macro covered on the final netlist | a fault in each of the ten macros flagged by `mbist_fail` and its own status bit; the fault-free run passes | `tests/mbist/run.sh` |
 | reset assertion | committed set old or new in every bit; registers 0x10 to 0x15 during a `clk` reset one state in every bit | commit cut: new set at all 40 offsets from 0.1 to 4.0 ns; snapshot cut: the state before the reset at all 61 offsets from 0 to 3 ns, on the final netlist | `tests/resets/run.sh` |
 | hand-off SDCs | read alone by a chip | all nine read in a bare OpenSTA session, 197 ports each | `tools/handoff_check.sh` |
 
-The views' port slack beside sign-off's is in
+The views' port slack beside sign-off's in run release-1.3b is in
 `runs/views_3_port_slack_tables.rst` (2,028 of 2,364 port sides with a
 slack in both; outputs within -0.121 ns, inputs with a budget within +0.120
 ns).
@@ -119,46 +138,59 @@ Closed:
   (`doc/design_review.rst`, DR-1 to DR-17 and HR-1 to HR-7)
 - RTL of every unit at full size, and the bench with its bit-exact reference
   model: all runs pass on the RTL and on the synthesised and final netlists
-  (gatesim) in run release-1.3b
+  (gatesim) in run release-1.4
 - coverage (99.6% of lines, 99.2% of branches) and the control mutants
   (18 of 20)
 - the reset orders: `rst_n` alone, `ctl_rst_n` alone, both, and `ctl_rst_n`
   released before, during and after the `clk` reload (bench runs
-  `clk_reset` and `ctl_reset`, on the RTL and on both netlists)
+  `clk_reset` and `ctl_reset`, on the RTL and on both netlists), and a
+  `clk` reset of an idle engine, in which ENGINE never shows a search
+  running or draining (`clk_reset`; it fails on a drain count whose reset
+  value is all ones)
 - the reset assertion: `rst_n` in mid-March (bench run `mbist_fault`), a
   commit cut by `ctl_rst_n` at 0.1 to 4.0 ns before its edge, and a
   snapshot cut by `rst_n` at 0 to 3 ns before the capture edge, on the final
   netlist with its extracted cell delays (`tests/resets/run.sh`); the
   snapshot cut fails on release 1.2's netlist after clock tree synthesis
   and passes on release 1.3's (`runs/signoff_5_release_1_3.rst`)
-- in run release-1.3b: setup and hold in func, shift and mbist at every
+- in run release-1.4: setup and hold in func, shift and mbist at every
   corner, slew, capacitance and fanout, clock skew and insertion, static IR
   drop with the five taps per rail as the only sources, DRC (the kit's extra
-  rules included), LVS, routing, antenna, grid, macros, power, clocks,
+  rules included), the wide-line spacing Mn.e on Metal2 to Metal5
+  (`tools/wide_spacing.py`), LVS, routing, antenna, grid, macros, power, clocks,
   crossings, equivalence, constraints, SRAM input hold and read paths, the
   scan shift through all 16 chains, the four-state reset check, the memory
   BIST of every macro on the final netlist, the commit cut, the views and
   their port timing, the hand-off SDCs and their bare-session check, the
-  pin loads, the tap currents, the port cells, chain ends and spare cells
+  input pin loads, the tap currents, the port cells, chain ends and spare
+  cells
 - releases 1.1 (run release-1.1b) and 1.0 (run release)
 
 Open:
 
-- release 1.3 is not signed off: sign-off's `mutants` caught 25 of 30 in
+- release 1.4 is not signed off: sign-off's `mutants` caught 25 of 30 in
   its draw over all modules, against a bar of 26 (`signoff/pending`). The
   survivor that release 1.2 added is `bre_sram_capture.sv`'s `!bist_en`
   stuck at 0, which sign-off proved equivalent in release 1.1 and now leaves
   undecided at its prover's CPU limit. No input that the specification
   allows tells it apart (below), and the design and the draw stay as they
   are
-- `signoff run --release` was not run on release 1.3, because it allows
-  nothing open; run release-1.3b's placement and routing are run
-  release-1.3's, and a clean `make signoff` of the landed commit was not
-  repeated
-- the project's scripts of run release-1.3b printed `1 failed` (the memory
-  BIST script, on the bench's missing status line); the script passed when
-  run again on that netlist, but the whole `tools/checks.sh signoff` was not
-  run again
+- the pin load of `rec_data[10]` in run release-1.4: 11.0 fF in the slow
+  view against the interface specification's 10 fF for an output's own
+  load (8.7 fF at fast). Of its net's 11.03 fF in the slow SPEF, 3.65 fF is
+  coupling to `rec_data[11]` and 3.77 fF to the net of `rec_data[0]`'s
+  register, routed beside it; the ECO holds no pin-load limit, and no
+  repair was made
+- thinner margins than release 1.3 (run release-1.3c): setup +0.051 ns at
+  slow in func and mbist (was +0.064), hold +0.062 ns at fast (was
+  +0.117), at `history/macros[1]`'s `A_DIN[49]`, and the SRAM read paths
+  +0.053 ns (was +0.064)
+- `signoff run --release` was not run on release 1.4, because it allows
+  nothing open
+- sign-off's `drc` runs the kit's KLayout deck, which reports no Mn.e pair
+  whose two lines are both wider than 0.39 um; `tools/wide_spacing.py`
+  stands in for that rule alone, and the deck's other rules written the
+  same way (Mn.f among them) were not examined
 - the snapshot's capture guard (`early_rst_n`) relies on the reset reaching
   every source of the held copy after it reaches the synchronizer's
   `second_seen` register; no timing check covers that order. On the final
@@ -168,20 +200,25 @@ Open:
   fault only on the netlist after clock tree synthesis
 - on the synthesised netlists the snapshot bench's fine estimator made no
   record in Icarus and the engine did not drain (both designs; not traced)
-- the block takes 1.89% of the 2% (1.512% in run release-1.3b times 1.25) of IR drop on VDD at 1.25 times the
+- the block takes 1.89% of the 2% (1.510% in run release-1.4 times 1.25) of IR drop on VDD at 1.25 times the
   virus power, measured from the taps, which leaves little for the chip's
   trunks and TopVia2 landings (`doc/integration.rst`, "IR share")
-- margins that are thin: setup +0.064 ns at slow in func and mbist, IR
-  drop on VDD 18.1 mV against 19.2 mV (run release-1.3b)
+- margins that are thin: setup +0.051 ns at slow in func and mbist, hold
+  +0.062 ns at fast, IR drop on VDD 18.1 mV against 19.2 mV (run
+  release-1.4)
 - the `clk` scan chains start and end far from their pins, at the nearest
   flops of their bands east of the register port section (307 to 475 um in
-  run release-1.3b); only the `ctl_clk` chain lies near its pins (the pins'
+  run release-1.4); only the `ctl_clk` chain lies near its pins (the pins'
   own buffers stand at the pins)
 - the size, 1.9 times the plan's estimate of about 32,000 cells
   (`doc/plan.rst`, "Size and floorplan")
 - the SRAMs inside, which DRC and LVS take as black boxes, their timing
   models and the typical-only figures (power, IR), which are estimates
   (`doc/integration.rst`, "Estimates")
+- the integration notes (`doc/integration.rst`), the pin table
+  (`doc/integration_ports.rst`) and the views' port slack tables
+  (`runs/views_3_port_slack_tables.rst`) give run release-1.3b's figures;
+  run release-1.4's views and reports were not written into them
 - the hand-off SDCs count input and output delays from the mean clock
   arrival, where sign-off counts an input's maximum and an output's setup
   from its reference register's late arrival, so they are less strict on
@@ -248,8 +285,9 @@ their own: `make synth`, `floorplan`, `place`, `cts`, `route` and `gds`.
 `make signoff` runs the flow to GDS, the ECO stage on its routed database
 (`make eco`, into the variant `base_eco`), a second round of it on that
 result (into `base_eco_eco`), and then `tools/checks.sh signoff` on the
-second round's result. That starts the whole `signoff run` (every
-check, mode and corner) in the background, and beside it runs the
+second round's result. That extracts the second round's parasitics (`make
+parasitics`), starts the whole `signoff run` (every check, mode and corner)
+in the background, and beside it runs the
 four-state check, the scan shift simulation through all 16 chains
 (`tests/scan/run.sh`), the memory BIST of each macro on the final netlist
 (`tests/mbist/run.sh`), the commit cut by `ctl_rst_n` on the final netlist
@@ -260,8 +298,9 @@ the hand-off views (`make views`: GDS, LEF with antenna data on its pins,
 Liberty at the slow, typical and fast corners from each corner's own
 parasitics, netlist, SPEF per corner and the hand-off SDCs for each mode and
 corner in `build/views`), the hand-off SDCs read alone in a bare OpenSTA
-session (`tools/handoff_check.sh`) and the pin loads of the views
-(`tools/pin_loads.py`). When sign-off's run ends, its output is printed, and
+session (`tools/handoff_check.sh`), the pin loads of the views
+(`tools/pin_loads.py`) and the wide-line spacing Mn.e of the final GDS on
+Metal2 to Metal5 (`tools/wide_spacing.py`). When sign-off's run ends, its output is printed, and
 the two scripts that read its results follow: the tap currents (`make
 tap-currents`) and the port timing of the views in a chip top of one
 instance beside sign-off's port slack (`make port-timing`). Every step runs
@@ -285,7 +324,8 @@ Build products go to `build/`, which may be a link to a larger disk.
 - Verilator 5 for the bench, Icarus Verilog 13 for the four-state check, the
   scan shift simulation and the commit-cut simulation, and OpenSTA (`sta`,
   with OpenROAD) for that simulation's SDF
-- KLayout for the layout picture
+- KLayout (its Python module) for the layout picture and the wide-line
+  spacing check
 - the IHP SG13G2 PDK with its SRAM macros, from `$PDK_ROOT`
 
 ## Documents
