@@ -36,8 +36,9 @@ run release-1.3c). A gap below 0.24 um holds no signal wire.
 every pair of merged shapes closer than 0.24 um over a projection of more
 than 1.0 um with a shape wider than 0.39 um on either side of the gap.
 Pairs whose two sides are both shapes of the kit's SRAM layouts are counted
-apart and do not fail (230 on Metal3 in both runs, inside the buffer and
-history macros at 0.21 um). ``make signoff`` runs it as step
+apart and do not fail (230 in each run; on run release-1.3c's GDS a
+version of the script without that filter listed them all on Metal3,
+inside the buffer and history macros at 0.21 um). ``make signoff`` runs it as step
 ``wide-spacing``.
 
 - run release-1.3c's GDS: the eight Metal5 gaps above at 0.215 um,
