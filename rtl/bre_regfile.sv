@@ -93,6 +93,7 @@ module bre_regfile #(
 
   logic [1:0]  settle;
   logic        decide;
+  logic        serving;
   logic        commit_ack_sync;
   logic        clk_ready_sync;
   logic        snap_ack_sync;
@@ -140,19 +141,30 @@ module bre_regfile #(
 
   always_ff @(posedge ctl_clk or negedge ctl_clocked_rst_n) begin
     if (!ctl_clocked_rst_n) begin
-      settle    <= 2'd0;
-      ctl_alive <= 1'b0;
+      settle  <= 2'd0;
+      serving <= 1'b0;
     end else begin
       if (settle != 2'd3)
         settle <= settle + 2'd1;
-      ctl_alive <= settle[1];
+      serving <= settle[1];
     end
+  end
+
+  // The clk domain takes a reload only while ctl_alive is high. It falls with the pin's synchronizer, at once,
+  // so a committed set that a reset of both domains has undefined is never taken; serving falls only with the
+  // clocked reset, up to two edges later. It rises one edge after serving, once any reload of the reset values
+  // has been made. Nothing in this domain reads it.
+  always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n)
+      ctl_alive <= 1'b0;
+    else
+      ctl_alive <= serving;
   end
 
   // REGISTER PORT
   // acked follows cfg_ack on the clocked reset, so the access decode does not change when cfg_ack clears as
   // ctl_rst_n falls
-  assign access = cfg_req && !acked && ctl_alive;
+  assign access = cfg_req && !acked && serving;
   assign write  = access && cfg_we;
 
   always_comb begin
@@ -208,8 +220,8 @@ module bre_regfile #(
 
   // CONFIGURATION REGISTERS
   // The committed set has no reset and loads from these registers under commit_write, so every register here
-  // but cfg_ack and cfg_rdata takes the clocked reset. A fall of ctl_rst_n just before a commit's edge then
-  // changes neither the data nor the enable at that edge.
+  // but cfg_ack, cfg_rdata and ctl_alive takes the clocked reset. A fall of ctl_rst_n just before a commit's
+  // edge then changes neither the data nor the enable at that edge.
   always_ff @(posedge ctl_clk or negedge ctl_clocked_rst_n) begin
     if (!ctl_clocked_rst_n) begin
       w_half      <= RESET_W_HALF;
@@ -241,7 +253,7 @@ module bre_regfile #(
   assign commit_busy     = commit_go || commit_req || commit_ack_sync;
   assign commit_write    = write && cfg_addr == ADDR_COMMIT && cfg_wdata[0] && !commit_busy;
   assign reload_defaults = decide && !clk_ready_sync && !committed_defined;
-  assign commit_launch   = ctl_alive && !commit_req && !commit_ack_sync && (commit_go || !clk_ready_sync);
+  assign commit_launch   = serving && !commit_req && !commit_ack_sync && (commit_go || !clk_ready_sync);
 
   always_ff @(posedge ctl_clk or negedge ctl_clocked_rst_n) begin
     if (!ctl_clocked_rst_n)
@@ -290,7 +302,7 @@ module bre_regfile #(
   end
 
   // The request is undefined at power-up until the defaults are loaded, and the
-  // clk domain takes no reload before ctl_alive rises
+  // clk domain takes no reload while ctl_alive is low
   always_ff @(posedge ctl_clk) begin
     if (reload_defaults)
       commit_req <= 1'b0;
@@ -301,7 +313,7 @@ module bre_regfile #(
   end
 
   // SNAPSHOT
-  assign snap_launch = ctl_alive && !snap_req && !snap_ack_sync;
+  assign snap_launch = serving && !snap_req && !snap_ack_sync;
   assign snap_take   = snap_req && snap_ack_sync;
 
   always_ff @(posedge ctl_clk or negedge ctl_clocked_rst_n) begin
