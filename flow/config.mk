@@ -81,7 +81,7 @@ export TNS_END_PERCENT = 100
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # The timing-driven placer's buffering stops on a net that leaves a fence (RSZ-2008), so
 # global placement is driven by wire length and routability, and timing is repaired after it.

@@ -161,22 +161,31 @@ report_violations
 
 # LEGALIZATION
 # Every cell that repair left as it was is locked, so that only new and resized cells move
-# and the routing of the rest stays valid.
+# and the routing of the rest stays valid. A resized output buffer is fixed beside its pin,
+# so it is released for this legalization and fixed again where it lands.
 set changed {}
+set released {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     dict set changed $name 1
+    if {[$inst getPlacementStatus] eq "FIRM" && ![$inst isDoNotTouch]} {
+      $inst setPlacementStatus PLACED
+      lappend released $inst
+    }
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "[dict size $changed] new or resized cells"
+puts "[dict size $changed] new or resized cells, [llength $released] of them fixed before"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
+}
+foreach inst $released {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 

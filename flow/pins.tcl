@@ -25,9 +25,24 @@ place_pin -pin_name clk -layer Metal4 -location [list $middle $die_top] -pin_siz
 set_io_pin_constraint -pin_names [ports_matching {smp_i* smp_q*}] -region top:[expr {$middle - 60}]-[expr {$middle + 60}]
 
 # SOUTH
-# Records and the search request use the 80 um channel between the middle history macros,
-# 4 um clear of each macro.
-set_io_pin_constraint -pin_names [ports_matching {rec_* acq_*}] -region bottom:[expr {$middle - 36}]-[expr {$middle + 36}]
+# Records and the search request lie above the rows of the channel between the middle
+# history macros, which the halos leave 39 um wide. Over the whole 80 um channel, the
+# outer pins stood up to 16 um beside the last site of their buffers' rows, and in run
+# release-1.4 the 46 um wire of rec_data[10] took 11.0 fF at slow.
+set channel_bottom [$core yMax]
+set channel_left 0
+set channel_right 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set left [ord::dbu_to_microns [$box xMin]]
+  set right [ord::dbu_to_microns [$box xMax]]
+  if {$left > $middle || $right < $middle || [$box yMin] >= $channel_bottom} continue
+  set channel_bottom [$box yMin]
+  set channel_left $left
+  set channel_right $right
+}
+if {$channel_right - $channel_left < 30} { error "no row of at least 30 um under the middle of the south edge" }
+set_io_pin_constraint -pin_names [ports_matching {rec_* acq_*}] -region bottom:$channel_left-$channel_right
 
 # WEST
 set_io_pin_constraint -pin_names [ports_matching {cfg_* scan_* test_* mbist_* rst_n ctl_clk ctl_rst_n}] -region left:*

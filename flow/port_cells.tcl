@@ -26,8 +26,8 @@ source [file join [file dirname [info script]] free_sites.tcl]
 # The resizer sizes a fixed cell in place, where it could overlap a fixed neighbour, so
 # they are dont_touch; repair buffers the nets behind them. An output buffer cannot be
 # dont_touch, since repair then stops on the net that feeds it (RSZ-3006 in trial
-# rehearsal-b), so the output buffers are fixed for global placement only, and after it
-# legalization moves them no further than the nearest free site.
+# rehearsal-b), so the output buffers are released for placement repair, which may size
+# them, and fixed again once they are legalized.
 # The clock ports are left to the tree builder; the script that follows the tree gives
 # each clock pin a buffer of its own.
 set clock_ports {}
