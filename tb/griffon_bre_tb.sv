@@ -1593,6 +1593,9 @@ module griffon_bre_tb;
     // mode, where the pins reset every flop between two clock edges
     reset_both_domains(b, 0);
     reset_both_domains(b, 1);
+
+    // ctl_rst_n around the edge at which the clk domain leaves reset
+    both_resets_window();
   endtask
 
   // The committed set takes the register reset values, and the search after the reload runs on them, not on
@@ -1657,6 +1660,114 @@ module griffon_bre_tb;
     reg_expect(COMMIT, 32'h3, 32'h2, $sformatf("COMMIT after %s", what));
     reg_expect(FRAME, 32'hFFFF_FFFF, 32'h0200_0080, $sformatf("FRAME after %s", what));
     check_counters($sformatf("after %s", what), 1);
+  endtask
+
+  // The fall of ctl_rst_n moves from 40 ns before to 10 ns after the clk edge at which the clk domain leaves
+  // reset. A fall before that edge puts both domains in reset together, so the search must run on the register
+  // reset values, and a later fall must leave the committed set. A fall within 0.5 ns of the edge may give
+  // either set and is not judged.
+  task automatic both_resets_window();
+    bre_config_t committed = make_config(128, 4, 0, 32'h0123_4567, 32'h0040_0000, 9, UW_D_I, UW_D_Q);
+    int points = 41;
+    int falls_before = 0;
+    int falls_after = 0;
+    note($sformatf("committed set of the sweep: %s", config_text(committed)));
+    full_scale = 1;
+    for (int point = 0; point < points; point++) begin
+      real lead = 40.0 - 1.25 * real'(point);
+      bit judged = lead > 0.5 || lead < -0.5;
+      both_resets_at(committed, lead, judged);
+      falls_before += int'(judged && lead > 0.0);
+      falls_after += int'(judged && lead < 0.0);
+    end
+    full_scale = 0;
+    note($sformatf("%0d points judged with ctl_rst_n falling before the clk domain left reset, %0d after, %0d not judged",
+                   falls_before, falls_after, points - falls_before - falls_after));
+  endtask
+
+  // ctl_rst_n falls 'lead' ns before the clk domain leaves reset (after it where negative). rst_n is low for
+  // eight cycles and ctl_rst_n for three ctl_clk cycles.
+  task automatic both_resets_at(bre_config_t committed, real lead, bit judged);
+    bre_config_t defaults = reset_config();
+    bre_search_model s;
+    bre_search_model other;
+    bre_search_model ran;
+    string what = $sformatf("ctl_rst_n fell %0.2f ns before the clk domain left reset", lead);
+    int reset_at;
+    int release_at;
+    bit presented;
+    if (lead < 0.0)
+      what = $sformatf("ctl_rst_n fell %0.2f ns after the clk domain left reset", -lead);
+    configure(committed);
+
+    // both resets
+    reset_at = cycle + 4;
+    release_at = reset_at + 8;
+    rst_plan[reset_at] = 0;
+    rst_plan[release_at] = 1;
+    wait_cycle(release_at - 7);
+    // The clk domain leaves reset at the second rising edge after rst_n rises, eight edges after this one.
+    #(8.0 * period_ns - lead);
+    ctl_rst_n = 0;
+    #(3.0 * ctl_period_ns);
+    ctl_rst_n = 1;
+    registers = defaults;
+    if (lead > 0.0)
+      engine.commit_written(defaults);
+
+    // register file after the reload
+    wait_clk_ready(what);
+    repeat (20) @(negedge ctl_clk);
+    expect_config_registers(defaults, what);
+
+    // first window with rec_ready low
+    ready_plan[cycle + 2] = 0;
+    start_search(next_start(4), s);
+    wait_cycle(s.last_cycle(0) + LOCK_LATENCY_LIMIT + 2);
+    presented = rec_valid === 1'b1;
+
+    // A struct chosen by ?: in the argument of new() comes out as the second one in Verilator 5.046, so the other
+    // set is chosen by if.
+    if (same_config(s.cfg, defaults))
+      other = new(committed, branches, s.number, store);
+    else
+      other = new(defaults, branches, s.number, store);
+    other.start_at(s.accept_cycle);
+    other.advance(cycle);
+    if (s.windows[0].detection == other.windows[0].detection)
+      fail("bench: the committed set and the reset values agree on the first window");
+    ran = presented == s.windows[0].detection ? s : other;
+
+    // The bench follows the set that the engine ran on, so a wrong set is reported once and its records are
+    // still checked.
+    if (ran != s) begin
+      if (judged)
+        fail($sformatf("%s: the search ran on %s, expected %s", what, set_name(ran.cfg), set_name(s.cfg)));
+      ran.strict = s.strict;
+      ran.latency_check = s.latency_check;
+      engine.searches[engine.searches.size() - 1] = ran;
+      engine.current = ran;
+      engine.active = ran.cfg;
+    end
+    note($sformatf("%s: the search ran on %s", what, set_name(ran.cfg)));
+
+    // records of two windows
+    ready_plan[cycle + 2] = 100;
+    stop_after(ran, 1);
+    drain();
+    check_counters(what, 1);
+  endtask
+
+  function automatic string set_name(bre_config_t c);
+    return same_config(c, reset_config()) ? "the register reset values" : "the committed set";
+  endfunction
+
+  // registers 0x02 to 0x08 against a set
+  task automatic expect_config_registers(bre_config_t c, string what);
+    bit [31:0] words[7] = '{frame_register(c), 32'(c.threshold), c.nco_start, c.nco_spacing, 32'(c.quant), c.uw_i,
+                            c.uw_q};
+    foreach (words[i])
+      reg_expect(FRAME + 8'(i), 32'hFFFF_FFFF, words[i], what);
   endtask
 
   // MBIST
