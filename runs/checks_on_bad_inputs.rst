@@ -209,6 +209,21 @@ placed database; nothing of them is committed except the cases in
      - eight ``Metal5 gap ... space 0.215 um`` lines, among them ``Metal5
        gap 142.270 701.890 144.470 702.105``, then ``WIDE SPACING FAIL 8``;
        230 pairs inside the SRAM layouts were counted apart
+   * - ``tools/check_floorplan.tcl`` (port cells within 40 um of their
+       pins)
+     - the placed database of run release-1.4 (``3_3_place_gp.odb``),
+       whose south pins spread over the whole 80 um channel
+     - ``FAIL: output8797 stands 43 um from pin rec_data[58]``,
+       ``FAIL: input8673 stands 47 um from pin rec_ready`` and three more,
+       then ``FLOORPLAN CHECK FAILED: 5 problems``
+   * - bench run ``ctl_reset`` (``ctl_rst_n`` swept around the edge at
+       which the ``clk`` domain leaves reset)
+     - release 1.4's ``rtl/bre_regfile.sv`` (commit aaefc89) with the
+       bench of commit 62789f8
+     - ``ctl_rst_n fell 26.25 ns before the clk domain left reset: the
+       search ran on the committed set, expected the register reset
+       values`` and the same at the other 20 points from 1.25 to 25.00 ns,
+       then ``BENCH FAIL``
 
 The bench's own checks were seen to fail on planted faults in a behavioural
 stand-in of the top (18 faults, each failing its run), and the sign-off

@@ -163,9 +163,12 @@ foreach bterm [$block getBTerms] {
 # that neither legalization nor repair moves an input buffer or puts a cell between a port
 # cell and its pin. The clock
 # pins get their buffers once the tree stands, after this database; the pin-load check of
-# the views holds them. The 67 south pins share a channel of rows 40 um wide, which puts
-# their buffers up to 50 um away.
-set port_cell_reach 60.0
+# the views holds them. The 67 south pins lie over the channel's rows, 39 um wide, which
+# puts their buffers up to about 32 um away. A port wire of 46 um took 11.0 fF at slow in
+# run release-1.4, over an output's 10 fF, so no port cell may stand beyond 40 um. The pin
+# registers stand behind the buffers, up to 49 um from the sample pins.
+set port_cell_reach 40.0
+set pin_register_reach 60.0
 proc pin_distance {bterm inst} {
   set pin [$bterm getBBox]
   set cell [$inst getBBox]
@@ -198,7 +201,7 @@ foreach bterm [$block getBTerms] {
     if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D" || [string first / [$register getName]] >= 0} continue
     if {$name eq "mbist_en"} continue
     set distance [pin_distance $bterm $register]
-    check {$distance <= $port_cell_reach} [format "pin register %s stands %.0f um from pin %s" [$register getName] $distance $name]
+    check {$distance <= $pin_register_reach} [format "pin register %s stands %.0f um from pin %s" [$register getName] $distance $name]
   }
   check {$cells > 0} "pin $name reaches no cell"
   check {[$net isDoNotTouch]} "the net of pin $name is not dont_touch"
