@@ -159,6 +159,40 @@ foreach net [$block getNets] {
 
 report_violations
 
+# CLOCK SINKS ON TRUNK NETS
+# A register clocked from a net that also drives leaf buffers can see that net's slow edge
+# far from its driver. In run release-1.5 branch 0's derotator.partial_sum_i[10] hung on
+# such a net 336 um from its buf_16, with 186 ps at slow and 155 ps at the typical corner,
+# over the 150 ps that sign-off allows at a clock pin there. The other 42 registers on
+# trunk nets had at most 104 ps at slow. A register over 120 ps at slow moves to the nearest
+# leaf buffer that the same net drives, one buffer later like the registers around it. Its
+# timing is seen from the next extraction on.
+set clock_slew_limit 0.120
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set trunk [$clock_pin getNet]
+  set location [$inst getLocation]
+  set nearest NULL
+  set nearest_distance 0
+  foreach iterm [$trunk getITerms] {
+    set leaf [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkbuf_* [$leaf getName]]} continue
+    set leaf_location [$leaf getLocation]
+    set distance [expr {abs([lindex $leaf_location 0] - [lindex $location 0]) + abs([lindex $leaf_location 1] - [lindex $location 1])}]
+    if {$nearest eq "NULL" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq "NULL" || [get_property [sta::find_pin [$clock_pin getName]] slew_max] <= $clock_slew_limit} continue
+  set leaf_net [[$nearest findITerm X] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $leaf_net
+  puts [format "Clock pin of %s moved from %s to %s, %.1f um away" [$inst getName] [$trunk getName] [$leaf_net getName] [ord::dbu_to_microns $nearest_distance]]
+}
+
 # LEGALIZATION
 # Every cell that repair left as it was is locked, so that only new and resized cells move
 # and the routing of the rest stays valid. A resized output buffer is fixed beside its pin,
