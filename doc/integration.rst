@@ -10,25 +10,26 @@ The behaviour at the ports is specified in the interface note (Griffon-BRE
 interface). These notes give what the chip needs to place, feed, clock and
 time the block.
 
-The figures in these notes are those of run release-1.3b, on the routed
-database of release 1.3. Run release-1.3 was made by ``make signoff`` from a
-clean checkout of commit 190e2a4. It took the flow to GDS and made two ECO
-rounds, and its sign-off failed on the recovery of ``rst_n`` in ``shift`` at
-the slow corner. Run release-1.3b made the two ECO rounds again on the
-routed database of run release-1.3 with the ECO script of commit 35ad974,
-and then ran ``tools/checks.sh signoff`` at commit 1dbb73d. Its sign-off
-printed ``SIGNOFF OPEN griffon_bre (not signed off): 28 passed; open:
-mutants; not applicable: frozen, rebuilt, levels, faults, record``, and the
-scripts printed ``signoff: 15 passed, 1 failed``. The script that failed is
-the memory BIST simulation on the final netlist (``tests/mbist/run.sh``), on
-a missing status line of the bench; run again with the bench's status line
-on the same netlist it passed. Release 1.3 is not signed off: sign-off's
-mutant check is open. Every figure here is from run release-1.3b,
-its routed database or views written from it, and names its run where it
-comes from elsewhere (run release is the sign-off of release 1.0, commit
-0d0f130). The figures stand in two tables, the one below and the port timing
-under "Port budgets and timing", and the text derives only a few numbers
-from them. The open items of the block are listed once, in the README.
+The figures in these notes are those of run release-1.5b. It made the two
+ECO rounds again, with the ECO of commit 7e61c61, on the routed database of
+run release-1.5 (a clean ``make signoff`` of commit ddc736d), and then ran
+``tools/checks.sh signoff`` at commit 7e61c61. At the end of its log
+sign-off printed ``SIGNOFF FAIL griffon_bre (not signed off): 27 passed;
+failed: electrical; open: mutants; not applicable: frozen, rebuilt, levels,
+faults, record``, and the scripts printed ``signoff: 17 passed, 1 failed``,
+the failed step being sign-off's own run. Release 1.5 is not signed off.
+The mutant check is open, and the electrical check failed on fanout. The
+clock leaf buffer ``clkbuf_leaf_38_clk_regs`` drives nine loads, over the
+limit of eight, in every mode and corner.
+
+Every figure here is from run release-1.5b, its routed database or views
+written from it, and names its run where it comes from elsewhere (run
+release is the sign-off of release 1.0, commit 0d0f130). Run release-1.5b
+reused the flow stages of run release-1.5 up to the ECO, so the placement,
+the pins and the port cells are those of run release-1.5. The figures stand
+in two tables, the one below and the port timing under "Port budgets and
+timing", and the text derives only a few numbers from them. The open items
+of the block are listed once, in the README.
 
 Figures
 -------
@@ -37,7 +38,7 @@ Figures
    :header-rows: 1
 
    * - figure
-     - run release-1.3b
+     - run release-1.5b
      - read from
    * - outline (die)
      - 3,764.16 x 960.12 um, 3.614 mm2
@@ -46,45 +47,45 @@ Figures
      - (10.08, 11.34) to (3,754.08, 948.78) um, 3,744 x 937.44 um
      - abstract and floorplan
    * - cells, cell area, utilization
-     - 83,507 placed cells, 1.335 mm2, 60.8% of the core
+     - 83,258 placed cells, 1.332 mm2, 60.7% of the core
      - sign-off ``placement``
    * - worst setup slack, slow corner, every mode
-     - +0.064 ns (``func`` and ``mbist``, from ``A_DOUT[44]`` of branch 2's
+     - +0.063 ns (``func`` and ``mbist``, from ``A_DOUT[46]`` of branch 1's
        buffer to its capture register)
      - sign-off ``slack``
    * - worst hold slack, every corner and mode
-     - +0.117 ns (fast corner, in every mode, between two registers of
-       branch 1's correlator)
+     - +0.099 ns (fast corner, in every mode, from ``det_metric[14]`` of the
+       peak selection to ``A_DIN[14]`` of history memory 3)
      - sign-off ``slack``
    * - power on the power virus, typical corner (1.2 V, 25 C)
-     - 147.1 mW, of which 52.2 mW clock and 12.7 mW SRAM macros
+     - 146.1 mW, of which 51.5 mW clock and 12.7 mW SRAM macros
      - sign-off ``power``, bench run ``workload``
    * - static IR drop, VDD, at the virus power
-     - 1.512% (18.1 mV) at (3,115.9, 559.8) um, limit 1.6% (19.2 mV)
+     - 1.475% (17.7 mV) at (3,116.4, 559.9) um, limit 1.6% (19.2 mV)
      - sign-off ``ir``
    * - static IR drop, VSS, at the virus power
-     - 1.401% (16.8 mV) at (116.4, 464.6) um, limit 1.6%
+     - 1.394% (16.7 mV) at (96.2, 593.1) um, limit 1.6%
      - sign-off ``ir``
    * - ``clk`` insertion delay, slow and fast
-     - 1.901 to 2.400 ns, and 0.857 to 1.092 ns, over 8,754 registers
+     - 2.062 to 2.545 ns, and 0.935 to 1.150 ns, over 8,754 registers
      - ``make clock``
    * - ``clk`` skew, slow and fast, SRAM clock pins included
-     - 0.499 ns and 0.235 ns (limit 0.6 ns)
+     - 0.483 ns and 0.215 ns (limit 0.6 ns)
      - ``make clock``
    * - ``clk`` mean arrival that the port budgets count from, slow, typical and fast
-     - 2.165, 1.391 and 0.965 ns (section "Clocks")
+     - 2.330, 1.486 and 1.027 ns (section "Clocks")
      - sign-off ``clocks``, ``tools/handoff_sdc.tcl``
    * - ``clk`` port registers from that mean, slow
-     - 0.177 ns at most (``acq_q``)
+     - 0.136 ns at most (``acq_q``)
      - sign-off ``clocks``
    * - ``ctl_clk`` insertion delay, slow and fast
-     - 0.718 to 0.759 ns, and 0.308 to 0.342 ns
+     - 0.717 to 0.749 ns, and 0.307 to 0.332 ns
      - ``make clock``
    * - ``ctl_clk`` mean arrival that the port budgets count from, slow, typical and fast
-     - 0.734, 0.469 and 0.322 ns
+     - 0.731, 0.466 and 0.320 ns
      - sign-off ``clocks``, ``tools/handoff_sdc.tcl``
    * - scan chains
-     - 16, of 578 (chains 0 to 14) and 487 (chain 15) flops
+     - 16, of 578 (chains 0 to 14) and 488 (chain 15) flops
      - ``tests/scan/run.sh``
    * - memory BIST
      - ``mbist_done`` 5,134 cycles after ``mbist_en``
@@ -92,9 +93,11 @@ Figures
    * - lock record latency
      - 14 cycles
      - bench run ``workload``
-   * - slew and capacitance, slow corner
-     - none over the limits, worst slew 0.392 ns against 0.595 ns (at
-       ``A_BM[16]`` of history memory 3)
+   * - slew, capacitance and fanout, slow corner
+     - no slew or capacitance over the limits, worst slew 0.555 ns against
+       0.595 ns (at ``A_BIST_ADDR[2]`` of branch 2's buffer). One pin over
+       the fanout limit of 8 at every corner (``clkbuf_leaf_38_clk_regs``,
+       9).
      - sign-off ``electrical``
 
 Outline and pins
@@ -106,26 +109,26 @@ columns, one in each branch section, and the four history memories lie in a
 row along the south edge.
 
 Signal pins reach 0.72 um into the block and are 0.2 um wide, on Metal2 on
-the north and south edges and on Metal3 on the west edge. ``clk`` is a
-0.3 x 1.0 um pin on Metal4 at the middle of the north edge, at
-x = 1,882.08 um. The samples lie just west of it. The 67 record and request
-pins lie in the channel between the two middle history memories. No pin is
-on the east edge.
+the north edge, on Metal2 and Metal4 on the south edge and on Metal3 on the
+west edge. ``clk`` is a 0.3 x 1.0 um pin on Metal4 at the middle of the
+north edge, at x = 1,882.08 um. The samples lie on both sides of it. The 67
+record and request pins lie over the rows of the channel between the two
+middle history memories (section "Port cells"). They take 41 places at a
+pitch of 0.96 um, and at 26 of them a Metal4 pin lies above a Metal2 pin. No
+pin is on the east edge.
 
 The table below is generated from the abstract and the slow and fast
-timing views of run release-1.3b by ``python3 tools/port_table.py
+timing views of run release-1.5b by ``python3 tools/port_table.py
 build/views/griffon_bre.lef build/views/griffon_bre_slow.lib
 build/views/griffon_bre_fast.lib doc/integration_ports.rst``. Positions are
 the centres of the pin shapes. The capacitance of an input is what the
 chip's driver sees, and that of an output is the block's own load at the
 pin, to which the chip's load adds. The interface note (section "Ports")
 gives the limits that the chip can count on. In the views of run
-release-1.3b every data pin is within them, the largest input being
-``rec_ready`` (9.2 fF at slow) and the largest output ``rec_data[11]`` (9.6 fF),
-as ``tools/pin_loads.py`` found; ``clk`` presents 13.8 fF, the input of its
-pin buffer. In the views of run release (release 1.0) the first or last
-cell of several ports stood far from the pin, up to 664.5 fF at
-``scan_out``.
+release-1.5b every data pin is within them, as ``tools/pin_loads.py`` found.
+The largest input is ``rec_ready`` (6.0 fF at slow, 5.5 fF at fast) and the
+largest output ``rec_data[62]`` (5.3 fF at slow, 4.2 fF at fast). ``clk``
+presents 12.8 fF at slow, the input of its pin buffer.
 
 .. include:: integration_ports.rst
 
@@ -133,29 +136,41 @@ Port cells
 ~~~~~~~~~~
 
 Every signal pin has its own buffer standing at the pin, so the port's net
-inside the block is a stub of a few microns. An input buffer drives the wire
-to its registers, and an output buffer is driven from the block's last
-register over the block's own wiring. The flow inserts the data pins'
-buffers before global placement and puts each one on the free site nearest
-its pin, where it stays fixed while the other cells are placed. An input
-buffer stays fixed through the whole flow, and repair does not size it.
-Repair may size an output buffer, and legalization moves it only as far as
-the nearest free site. Repair leaves every port's own net alone, so a hold
-delay goes behind the input buffer, never between the pin and it. The input registers
-of the samples and ``acq_req`` stand beside their buffers, as the first
-stage of the pipeline; they are placed before the buffers and give up the
-sites at the pins to them. The register of ``mbist_en`` stands by its loads
-in the centre, behind its buffer at the west edge. The 67 record and request pins on the
-south edge share a channel of rows 40 um wide between the two middle history
-memories, so their buffers stand up to about 50 um from their pins. The
-clock pins get their buffer, an ``sg13g2_buf_8`` named ``clk_pin_buffer``
-or ``ctl_clk_pin_buffer`` with a numeric suffix, once the clock tree
-stands: it drives the tree's root and stands on the free site nearest the
-pin, fixed. The figures below are from the routed database of run
-release-1.3b (centre of the pin shape to the centre of the cell, read with
-OpenROAD): every port net, the clocks included, joins its pin to one cell,
-its buffer. In run base of release 1.0 a port's wire inside the block was
-up to 580 fF at global route.
+inside the block is a short stub. An input buffer drives the wire to its
+registers, and an output buffer is driven from the block's last register
+over the block's own wiring. The flow inserts the data pins' buffers before
+global placement and puts each one on the free site nearest its pin.
+
+- An input buffer is fixed and dont_touch through the whole flow, so
+  repair neither sizes nor moves it.
+- An output buffer is released for the repair that follows global
+  placement, which may size it, and is fixed again once placement is
+  legalized.
+- An output buffer that the ECO resizes is legalized again to the nearest
+  free site and fixed there.
+
+Repair leaves every port's own net alone, so a hold delay goes behind the
+input buffer, never between the pin and it. The input registers of the
+samples and ``acq_req`` stand beside their buffers, as the first stage of
+the pipeline. They are placed before the buffers and give up the sites at
+the pins to them. The register of ``mbist_en`` stands by its loads in the
+centre, behind its buffer at the west edge. The 67 record and request pins
+lie over the rows of the channel between the two middle history memories
+(x = 1,862.40 to 1,901.76 um), so the south buffers stand up to about 32 um
+from their pins. The clock pins get their buffer, an ``sg13g2_buf_8`` named
+``clk_pin_buffer`` or ``ctl_clk_pin_buffer`` with a numeric suffix, once the
+clock tree stands. It drives the tree's root and stands on the free site
+nearest the pin, fixed.
+
+The figures below are from the routed database of run release-1.5b
+(Manhattan distance from the centre of the pin shape to the centre of the
+cell, read with OpenROAD). Every port net, the clocks included, joins its
+pin to one cell, its buffer. Against the detailed placement of run
+release-1.5, no port buffer has moved or changed size in that database.
+Five output buffers (``mbist_done``, ``rec_data[5]``, ``rec_data[25]``,
+``rec_data[33]`` and ``scan_out[3]``) lost their fixed status in the global
+and detailed routing steps of run release-1.5, and they stand on the sites
+where placement fixed them. Every other port buffer is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -163,17 +178,17 @@ up to 580 fF at global route.
    * - pins
      - first or last cell from its pin, largest (um)
    * - ``smp_i``, ``smp_q``
-     - 16.6
+     - 16.65
    * - ``rec_data``, ``rec_valid``, ``rec_ready``, ``acq_req``
-     - 36.1
+     - 32.25
    * - ``cfg_``
-     - 14.5
+     - 17.67
    * - ``scan_in``, ``scan_out``
-     - 13.2
+     - 17.19
    * - ``mbist_en``, ``mbist_done``, ``mbist_fail``, ``test_mode``, ``scan_en``, resets
-     - 14.5
+     - 15.99
    * - ``clk``, ``ctl_clk``
-     - 38.0, 12.8
+     - 45.61, 13.05
 
 Supply
 ------
@@ -236,15 +251,15 @@ the sign-off configuration.
 Tap currents
 ~~~~~~~~~~~~
 
-The figures below come from sign-off's grid analysis in run release-1.3b
-(147.1 mW at 1.2 V).
+The figures below come from sign-off's grid analysis in run release-1.5b
+(146.1 mW at 1.2 V).
 ``make tap-currents`` adds up, for each tap, the currents of the grid
 segments that leave the landing which the analysis held at the supply. The
 five taps of each rail carry the whole rail current to within 0.02% (VDD
-122.54 mA and VSS 122.54 mA, against 147.1 mW / 1.2 V = 122.55 mA). The
+121.78 mA and VSS 121.77 mA, against 146.149 mW / 1.2 V = 121.79 mA). The
 analysis is static and linear, so the currents at 1.25 times the virus
 power are the measured ones times 1.25. Each tap carries between 22.6 and
-26.4 mA, within 10% of a fifth of the rail.
+26.2 mA, within 10% of a fifth of the rail.
 
 .. list-table::
    :header-rows: 1
@@ -258,78 +273,78 @@ power are the measured ones times 1.25. Each tap carries between 22.6 and
    * - VDD
      - 1
      - 374.22
-     - 23.45
-     - 29.31
+     - 23.42
+     - 29.27
      - 4
    * - VDD
      - 2
      - 1,127.02
-     - 24.00
-     - 30.00
+     - 23.78
+     - 29.73
      - 4
    * - VDD
      - 3
      - 1,879.82
-     - 25.50
-     - 31.87
+     - 25.31
+     - 31.64
      - 4
    * - VDD
      - 4
      - 2,632.62
-     - 23.86
-     - 29.83
+     - 23.75
+     - 29.69
      - 4
    * - VDD
      - 5
      - 3,385.42
-     - 25.73
-     - 32.17
+     - 25.53
+     - 31.91
      - 4
    * - VDD
      - all
      -
-     - 122.54
-     - 153.18
+     - 121.78
+     - 152.23
      -
    * - VSS
      - 1
      - 378.62
-     - 22.64
-     - 28.30
+     - 22.58
+     - 28.22
      - 4
    * - VSS
      - 2
      - 1,131.42
-     - 25.77
-     - 32.21
+     - 25.58
+     - 31.98
      - 4
    * - VSS
      - 3
      - 1,884.22
-     - 23.86
-     - 29.82
+     - 23.67
+     - 29.59
      - 4
    * - VSS
      - 4
      - 2,637.02
-     - 26.38
-     - 32.98
+     - 26.23
+     - 32.79
      - 5
    * - VSS
      - 5
      - 3,389.82
-     - 23.89
-     - 29.86
+     - 23.71
+     - 29.64
      - 4
    * - VSS
      - all
      -
-     - 122.54
-     - 153.17
+     - 121.77
+     - 152.21
      -
 
 Sign-off models each tap as a box on the TopMetal1 strap and holds every
-grid node inside the box at the supply. In run release-1.3b every box is 2.2 um
+grid node inside the box at the supply. In run release-1.5b every box is 2.2 um
 wide, the width of the strap, and between 2.2 and 5.04 um long. Each one
 holds exactly one node of the strap, at most 3.94 um from y = 480.06 um, so
 the analysed feed is a point on the strap. From that node most of the
@@ -373,8 +388,8 @@ down to Metal5 at the landing itself.
 The technology LEF gives TopVia2 a DC limit of 10 mA per square um of cut,
 which is 8.1 mA for one 0.9 um cut, and a resistance of 2.2 ohm a cut. At
 1.25 times the virus power every tap needs four cuts, and VSS tap 4 needs
-five. The analysed box has room for one or two cuts, which would carry 18 to
-41 mA per square um. A single column of five cuts is 9.74 um
+five. The analysed box has room for one or two cuts, which would carry 18.1
+to 40.5 mA per square um. A single column of five cuts is 9.74 um
 long with its enclosure, so the chip's landing will be longer than the box
 that was analysed. Sign-off does not judge current density, and no run of
 the project judges it inside the block.
@@ -385,16 +400,15 @@ IR share
 The specification allows 2% per rail at 1.25 times the virus power, and the
 block is held to all of it in sign-off, as 1.6% at the virus power measured
 from ideal sources at its taps. At 1.25 times the virus power the block's
-own drop is 1.89% of the 2% on VDD (1.512% in run release-1.3b, times
-1.25, which is 22.7 mV) and 1.75% on VSS (21.0 mV); in run release it was
-1.95% on VDD. Both are measured from the taps, so the drop in the chip's
-TopMetal2 trunks and TopVia2 landings comes on top of them. That leaves
-1.3 mV on VDD and 3.0 mV on VSS for the trunks and landings together. By the
-LEF's cut resistance, four or five cuts at a tap already drop 14.5 to
-17.7 mV at these currents, and a VDD landing that drops no more than 1.3 mV
-at 32.2 mA would need 54 cuts. The chip must therefore
-budget its trunks and landings from a larger allowance, or the block's
-share must be cut, which needs a change to the block's grid.
+own drop is 1.84% of the 2% on VDD (1.475% in run release-1.5b, times
+1.25, which is 22.1 mV) and 1.74% on VSS (20.9 mV). Both are measured from
+the taps, so the drop in the chip's TopMetal2 trunks and TopVia2 landings
+comes on top of them. That leaves 1.87 mV on VDD and 3.09 mV on VSS for the
+trunks and landings together. By the LEF's cut resistance, four or five
+cuts at a tap already drop 14.4 to 17.6 mV at these currents, and a VDD
+landing that drops no more than 1.87 mV at 31.9 mA would need 38 cuts. The
+chip must therefore budget its trunks and landings from a larger allowance,
+or the block's share must be cut, which needs a change to the block's grid.
 
 Layers
 ------
@@ -430,10 +444,9 @@ Clocks
 
 ``clk`` (137 MHz) enters on Metal4 at the middle of the north edge and
 ``ctl_clk`` (50 MHz, asynchronous to ``clk``) on Metal3 on the west edge at
-y = 920.22 um. The ``clk`` tree has 2,183 buffers in 9 to 16 levels and
-reaches 8,764 sinks. The ten SRAM clock pins are among them. All ten arrive
-on the early side of the register mean at slow, and eight at fast, where the
-buffers of branches 0 and 1 arrive 0.006 and 0.020 ns late. The
+y = 920.22 um. The ``clk`` tree has 2,146 buffers in 10 to 18 levels and
+reaches 8,764 sinks. The ten SRAM clock pins are among them, and all ten
+arrive on the early side of the register mean at both slow and fast. The
 insertion delay and skew are in the figures. The specification allows
 3.0 ns of insertion delay and 0.6 ns of skew at every corner.
 
@@ -456,7 +469,7 @@ This is what ``mean_clock_arrival`` of the sign-off helper returns once the
 SDC's drivers and derates are set. Sign-off's reference registers lie within
 1 ps of it.
 
-.. list-table:: Mean clock arrival, run release-1.3b
+.. list-table:: Mean clock arrival, run release-1.5b
    :header-rows: 1
 
    * - clock
@@ -465,14 +478,14 @@ SDC's drivers and derates are set. Sign-off's reference registers lie within
      - fast (ns)
      - of which the driver's own delay, slow / typical / fast (ns)
    * - ``clk``
-     - 2.165
-     - 1.391
-     - 0.965
-     - 0.018 / 0.012 / 0.008
+     - 2.330
+     - 1.486
+     - 1.027
+     - 0.017 / 0.011 / 0.008
    * - ``ctl_clk``
-     - 0.734
-     - 0.469
-     - 0.322
+     - 0.731
+     - 0.466
+     - 0.320
      - 0.012 / 0.008 / 0.006
 
 The driver stands for the chip's last clock buffer in front of the pin. A
@@ -480,23 +493,16 @@ chip therefore brings the clock of each neighbour that exchanges data with
 the block to its registers at the arrival at the input of that buffer plus
 the mean. Where the chip's buffer differs from ``sg13g2_buf_4``, it times
 the difference with the views. The registers on the block's port paths lie
-close to the mean (at most 0.177 ns from it for ``clk`` at slow, sign-off
+close to the mean (at most 0.136 ns from it for ``clk`` at slow, sign-off
 ``clocks``). The driver's own delay is the arrival midway between early and
 late at the input of the clock pin buffer, read in OpenSTA on the routed
 database with each corner's hand-off SDC. It is small because the pin buffer
-stands at the pin; in run release, without a pin buffer, the driver took
-0.143 ns at slow.
+stands at the pin.
 
-The views of run release (release 1.0) were timed against means of 1.925 ns (``clk``) and
-0.555 ns (``ctl_clk``) at slow and 0.873 and 0.256 ns at fast, because they
-were written without a driver on the clock pins. The driver's own delay and
-the slower transition that it gives at the pin (0.210 ns on ``clk`` at slow)
-make up the whole difference. The derates, the choice of registers and the
-extraction moved the mean by less than 1 ps (run record views-1).
-
-The Liberty views also carry clock tree path arcs on ``clk``, from 1.884
-to 2.383 ns at slow and from 0.850 to 1.085 ns at fast. They count from the
-pin with the driver's transition, so they leave out the driver's own delay.
+The Liberty views also carry clock tree path arcs on ``clk``, from 2.046
+to 2.530 ns at slow and from 0.929 to 1.143 ns at fast (rising edge). They
+count from the pin with the driver's transition, so they leave out the
+driver's own delay.
 
 Port budgets and timing
 -----------------------
@@ -547,12 +553,12 @@ held to 7.299 ns. Case analysis holds ``test_mode``, ``scan_en`` and
 ``mbist_en`` in every mode (0, 0, 0 in ``func``; 1, 1, 0 in ``shift``; 0, 0,
 1 in ``mbist``), so sign-off times none of their changes. The flow's SDC
 leaves them free, so that the flow repairs shift and BIST paths too, but
-their budgets do not hold there: after the second ECO round of run
-release-1.3b its worst setup slack was -0.868 ns at 917 endpoints (-0.588 ns
-in run release, run record signoff-2, section "Flow"), while the ECO's own timing with both
-held at 0 read +0.061 ns. ``test_mode`` and ``scan_en`` must therefore change only as the
-section "Modes and memory BIST" says, and a change of ``mbist_en`` is not
-timed against its budget by any run.
+their budgets do not hold there. In the second ECO round of run release-1.5b
+its worst setup slack after repair was -0.455 ns at 129 endpoints, while the
+ECO's own timing with both held at 0 read +0.063 ns. ``test_mode`` and
+``scan_en`` must therefore change only as the section "Modes and memory
+BIST" says, and a change of ``mbist_en`` is not timed against its budget by
+any run.
 
 The table below is the port timing of the views as a chip reads them.
 ``make port-timing`` writes a top of one ``griffon_bre`` instance from the
@@ -562,9 +568,9 @@ that corner's hand-off SDC of each mode, derates included
 (``tools/port_timing.tcl``). It fails on a negative slack and on a port
 that no case analysis holds and no check reaches. Each row is the worst bit
 of its bus in ``func``. The slack counts from the mean (section "Clocks").
-The figures are from the views of run release-1.3b.
+The figures are from the views of run release-1.5b.
 
-.. list-table:: Port slack of the views in ``func``, run release-1.3b
+.. list-table:: Port slack of the views in ``func``, run release-1.5b
    :header-rows: 1
 
    * - port
@@ -575,23 +581,23 @@ The figures are from the views of run release-1.3b.
    * - ``smp_i[7:0]``
      - ``clk``
      - in 2.9 / 0.0
-     - 2.472 / 0.815
-     - 3.486 / 0.322
+     - 2.862 / 0.769
+     - 3.640 / 0.300
    * - ``smp_q[7:0]``
      - ``clk``
      - in 2.9 / 0.0
-     - 2.408 / 0.844
-     - 3.466 / 0.330
+     - 2.886 / 0.746
+     - 3.647 / 0.293
    * - ``acq_req``
      - ``clk``
      - in 2.9 / 0.0
-     - 2.844 / 0.893
-     - 3.608 / 0.368
+     - 2.871 / 0.848
+     - 3.629 / 0.338
    * - ``rec_ready``
      - ``clk``
      - in 2.9 / 0.0
-     - 0.374 / 1.077
-     - 2.732 / 0.375
+     - 0.386 / 0.978
+     - 2.731 / 0.350
    * - ``mbist_en``
      - ``clk``
      - in 2.9 / 0.0
@@ -600,53 +606,53 @@ The figures are from the views of run release-1.3b.
    * - ``rec_valid``
      - ``clk``
      - out 3.3 / 0.0
-     - 2.505 / 0.810
-     - 3.326 / 0.238
+     - 2.244 / 0.997
+     - 3.248 / 0.290
    * - ``rec_data[63:0]``
      - ``clk``
      - out 3.3 / 0.0
-     - 2.117 / 0.548
-     - 3.157 / 0.145
+     - 2.186 / 0.569
+     - 3.202 / 0.162
    * - ``mbist_done``
      - ``clk``
      - out 3.3 / 0.0
-     - 1.683 / 1.467
-     - 2.983 / 0.522
+     - 1.510 / 1.578
+     - 2.843 / 0.640
    * - ``mbist_fail``
      - ``clk``
      - out 3.3 / 0.0
-     - 1.795 / 1.376
-     - 3.034 / 0.483
+     - 1.637 / 1.488
+     - 2.877 / 0.616
    * - ``cfg_req``
      - ``ctl_clk``
      - in 11.0 / 0.0
-     - 3.176 / 0.472
-     - 6.706 / 0.161
+     - 3.906 / 0.465
+     - 6.976 / 0.156
    * - ``cfg_we``
      - ``ctl_clk``
      - in 11.0 / 0.0
-     - 3.612 / 1.102
-     - 6.872 / 0.396
+     - 4.360 / 0.875
+     - 7.148 / 0.310
    * - ``cfg_addr[7:0]``
      - ``ctl_clk``
      - in 11.0 / 0.0
-     - 2.325 / 1.061
-     - 6.419 / 0.397
+     - 2.505 / 1.099
+     - 6.525 / 0.400
    * - ``cfg_wdata[31:0]``
      - ``ctl_clk``
      - in 11.0 / 0.0
-     - 3.529 / 0.422
-     - 6.841 / 0.138
+     - 4.659 / 0.478
+     - 7.266 / 0.160
    * - ``cfg_ack``
      - ``ctl_clk``
      - out 11.0 / 0.0
-     - 8.177 / 0.415
-     - 8.536 / 0.136
+     - 8.138 / 0.448
+     - 8.518 / 0.152
    * - ``cfg_rdata[31:0]``
      - ``ctl_clk``
      - out 11.0 / 0.0
-     - 8.076 / 0.398
-     - 8.497 / 0.124
+     - 8.039 / 0.401
+     - 8.484 / 0.123
    * - ``test_mode``, ``scan_en``
      - ``clk``
      - in 2.9 / 0.0
@@ -655,62 +661,63 @@ The figures are from the views of run release-1.3b.
    * - ``scan_in[14:0]``
      - ``clk``
      - in 2.9 / 0.0
-     - 2.454 / 0.678
-     - 3.520 / 0.184
+     - 2.475 / 0.694
+     - 3.518 / 0.182
    * - ``scan_out[14:0]``
      - ``clk``
      - out 3.3 / 0.0
-     - 2.263 / 0.539
-     - 3.234 / 0.185
+     - 2.217 / 0.472
+     - 3.208 / 0.119
    * - ``scan_in[15]``
      - ``ctl_clk``
      - in 2.9 / 0.0
-     - 15.762 / 0.798
-     - 16.422 / 0.308
+     - 15.772 / 0.788
+     - 16.431 / 0.298
    * - ``scan_out[15]``
      - ``ctl_clk``
      - out 3.3 / 0.0
-     - 15.847 / 0.440
-     - 16.233 / 0.138
+     - 15.811 / 0.467
+     - 16.216 / 0.151
    * - ``rst_n``
      - ``clk``
      - max delay 7.299
-     - 2.575 / none
-     - 5.486 / none
+     - 2.682 / none
+     - 5.506 / none
    * - ``ctl_rst_n``
      - ``ctl_clk``
      - max delay 7.299
-     - 5.451 / none
-     - 6.619 / none
+     - 5.746 / none
+     - 6.655 / none
 
 Every slack is positive. ``mbist`` gives the same figures. In ``shift`` the
-setup slacks are larger, by 23.6 ns on the ``clk`` ports and 10.9 ns on the
-``ctl_clk`` ports, the hold slacks are the same, and the resets do not
-change.
+hold slacks and the resets' figures are the same, and the setup slacks are
+larger, by 23.6 ns on the ``clk`` inputs, 24.0 ns on the ``clk`` outputs,
+19.0 ns on the register port, 10.9 ns on ``scan_in[15]`` and 11.3 ns on
+``scan_out[15]``.
 
-In run release-1.3b, ``tools/port_slack.py`` (the last step of ``make
+In run release-1.5b, ``tools/port_slack.py`` (the last step of ``make
 port-timing``) sets these figures beside sign-off's for every port, mode and
-corner: 2,022 of the 2,364 port sides have a slack in both. The outputs of
-the views are within 0.109 ns of sign-off's and the stricter of the two
-(``rec_data[62]`` setup in ``shift`` at slow). The inputs with a budget are
-up to 0.108 ns less strict (``scan_in[6]`` setup at slow: 2.613 ns in the
-views, 2.505 ns in sign-off). That is the whole of half the derates'
-spread at the reference register, 0.108 ns for ``clk`` at slow: the
-hand-off SDC counts from the mean, while sign-off counts an input's maximum
-from its reference register's late arrival and the minimum from the early
-one (section "Views"). With every port cell at its pin, the lumped pin load
-no longer adds to it (in run release it added up to 0.101 ns on ``scan_in``,
-481 fF at slow). Inputs whose sign-off figure lies far above the views'
-(down to -1.817 ns on ``cfg_req`` setup at slow, 18 of the 618 input sides)
-are those that sign-off lists only through endpoints whose worst path starts
-there, which are not their worst; the views are the stricter there.
+corner. Of the 2,364 port sides, 2,019 have a slack in both. The outputs of
+the views are within 0.117 ns of sign-off's and the stricter of the two
+(``rec_data[36]`` setup in ``shift`` at slow). The inputs with a budget are
+up to 0.116 ns less strict (``scan_in[8]`` setup in ``func`` at slow,
+2.725 ns in the views and 2.609 ns in sign-off). That is the whole of
+half the derates' spread at the reference register, 0.116 ns for ``clk`` at
+slow. The hand-off SDC counts from the mean, while sign-off counts an
+input's maximum from its reference register's late arrival and the minimum
+from the early one (section "Views"). With every port cell at its pin, the
+lumped pin load adds nothing to it. Inputs whose sign-off figure lies far
+above the views' (down to -3.740 ns on ``cfg_req`` setup at slow, 15 of the
+615 input sides with a budget) are those that sign-off lists only through
+endpoints whose worst path starts there, which are not their worst, so the
+views are the stricter there.
 
-``rec_ready`` has the least setup slack, 0.374 ns in the views and 0.267 ns
+``rec_ready`` has the least setup slack, 0.386 ns in the views and 0.271 ns
 in sign-off at slow. The resets' bound of 7.299 ns is checked by sign-off
 only. The views' arc for a reset holds the capture register's clock
 latency, which ``-ignore_clock_latency`` cannot take out, and serves every
-mode, so the views' figure says nothing about the bound (2.575 ns at slow,
-where sign-off has 3.428 ns in ``func`` and 0.391 ns in ``shift``).
+mode, so the views' figure says nothing about the bound (2.682 ns at slow,
+where sign-off has 3.404 ns in ``func`` and 0.228 ns in ``shift``).
 
 Resets
 ------
@@ -798,14 +805,14 @@ Scan chains
 The flow inserts 16 scan chains and stitches them by location. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, no chain inverts, and no chain mixes
 clocks. Every flop of the design is on a chain, the synchronizers included
-(9,157 in run release-1.3b). The spare flops are on none.
+(9,158 in run release-1.5b). The spare flops are on none.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each (run release-1.3b)
+     - flops each (run release-1.5b)
      - ports (west edge)
    * - 0 to 14
      - ``clk``
@@ -813,15 +820,17 @@ clocks. Every flop of the design is on a chain, the synchronizers included
      - ``scan_in[0:14]``, ``scan_out[0:14]``
    * - 15
      - ``ctl_clk``
-     - 487
+     - 488
      - ``scan_in[15]``, ``scan_out[15]``
 
 Each scan chain leaves its ``scan_in`` pin eastward along the lower half of
 its own band of the strip and returns westward along the upper half, so both
 its ends lie at the west end of the band. The ``clk`` chains start and end
 east of the register port section and the first buffer column, where their
-nearest flops are, 307 to 475 um from the pins in run release-1.3b, and the
-``ctl_clk`` chain within 60 um (the floorplan check on its placement).
+nearest flops are, 298 to 457 um from the pins. The ends of the ``ctl_clk``
+chain are 41 and 65 um from its pins. Both figures are those of the
+floorplan check of run release-1.5b, on the global placement of run
+release-1.5.
 
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at 25 MHz
 or slower. In test mode the reset synchronizers are bypassed and the reset
@@ -896,9 +905,10 @@ group holds 31 cells in three abutted rows about 37 um long, fixed in place.
      - the band above the history row, two over each memory and one at
        each end
 
-The spares take 16,446 um2, 1.24% of the cell area of run spares-a at
-global route. A cell is named ``spare_<section>_<group>_<kind>_<index>`` (for
-example ``spare_branch2_1_nand2_3``), and the tie nets of a group
+The spares take 16,446 um2, 1.45% of the cell area of run release-1.5 at
+global placement (the floorplan check of run release-1.5b). A cell is named
+``spare_<section>_<group>_<kind>_<index>`` (for example
+``spare_branch2_1_nand2_3``), and the tie nets of a group
 ``spare_<section>_<group>_low_<index>``. Every input is tied low through the
 group's ``tielo`` cells, each driving at most eight inputs, and every output
 is open. The ``tiehi`` cell is free for a fix that needs a constant one.
@@ -1008,13 +1018,13 @@ SRAM scripts and the hand-off views read these files, never the flow's own
   Every SPEF is written with ``C_UNIT 1 PF`` and ``R_UNIT 1 OHM``, the
   scaling being in the values.
 
-This matches sign-off. Its SPEFs of run release (database base_eco) hold
-the nominal extraction with ``C_UNIT`` 1.12 PF at slow and 0.88 PF at fast
-and ``R_UNIT`` 1 OHM. Over all 81,149 nets of that database, the project's slow and
-fast files agree with them to within 1e-5 of each net's total capacitance
-(print rounding), with equal resistances. The totals are 980.44 pF at slow,
-875.40 pF typical and 770.35 pF at fast, and 13.01 Mohm of summed segment
-resistance at every corner (run record "parasitics-1").
+This matches sign-off. Its SPEFs of run release-1.5b hold the nominal
+extraction with ``C_UNIT`` 1.12 PF at slow and 0.88 PF at fast and
+``R_UNIT`` 1 OHM. Over all 81,886 nets of that database, the project's
+files agree with them to within 1e-5 of each net's total capacitance (print
+rounding), with the same summed resistance on every net. The totals are
+987.27 pF at slow, 881.49 pF typical and 775.71 pF at fast, and 13.10 Mohm
+of summed segment resistance at every corner.
 
 Views
 -----
@@ -1022,7 +1032,7 @@ Views
 ``make views`` writes the views into ``build/views`` from the routed
 database. They are built, never committed. The table gives how each view is
 made. The port timing and pin figures in these notes come from the views of
-run release-1.3b.
+run release-1.5b.
 
 .. list-table::
    :header-rows: 1
@@ -1095,8 +1105,8 @@ derates set, and then writes each mode's SDC again with every command
 resolved:
 
 - port delays as plain numbers, the mean added to every input delay and
-  taken off every output delay (``clk`` at slow: input ``-max`` 5.065 and
-  ``-min`` 2.165 ns, output ``-max`` 1.135 and ``-min`` -2.165 ns)
+  taken off every output delay (``clk`` at slow: input ``-max`` 5.230 and
+  ``-min`` 2.330 ns, output ``-max`` 0.970 and ``-min`` -2.330 ns)
 - the same clocks, clock uncertainties, case analysis, drivers, loads,
   derates, maximum delays and false paths as the mode SDC, each with the
   comment that gives its reason
@@ -1114,18 +1124,19 @@ of one ``griffon_bre`` instance. A session fails on an error, on any warning
 while the SDC is read (OpenSTA only warns when a name matches nothing), on a
 sourced file, a reference pin or a query other than ports and clocks in the
 text, and on any port other than a clock that lacks an input or output delay
-for both edges, early and late. On the views of run release-1.3b all nine
+for both edges, early and late. On the views of run release-1.5b all nine
 passed, with 197 ports each.
 
 Note that a hand-off SDC counts the port delays from the mean itself,
 while sign-off counts them from its reference register's late arrival for
 an input's maximum and an output's setup, and from the early arrival
-otherwise. The two differ by half the derates' spread at that register,
-0.108 ns for ``clk`` and 0.037 ns for ``ctl_clk`` at slow (0.048 and
-0.016 ns at fast) in run release-1.3b: the hand-off SDC is less strict on
-the inputs and stricter on the outputs. On run release's database, the flat
-routed database timed with the functional hand-off SDC gave exactly these
-differences from sign-off's slack (run record views-1).
+otherwise. The two differ by half the derates' spread at that register, so
+the hand-off SDC is less strict on the inputs and stricter on the outputs.
+In run release-1.5b the views' port slack on the inputs with a budget lies at
+most 0.116 ns above sign-off's on ``clk`` and 0.036 ns on ``ctl_clk`` at
+slow (0.052 and 0.016 ns at fast). On run release's database, the flat
+routed database timed with the functional hand-off SDC differed from
+sign-off's slack by exactly this half spread (run record views-1).
 
 Timing views in a chip
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1150,7 +1161,7 @@ Estimates
 These figures rest on the SRAMs' abstract or typical-only models and are
 estimates:
 
-- The power (147.1 mW) and the static IR drop are computed at the typical
+- The power (146.1 mW) and the static IR drop are computed at the typical
   corner only. The SRAMs' power comes from the kit's scalar internal-power
   values per access, and the activity from a simulation without cell
   delays, so glitch power is left out.

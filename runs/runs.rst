@@ -340,7 +340,26 @@ named is the one the figure was read with.
      - 0
      - 1.333 mm2
      - ``signoff_6_release_1_4.rst``
-
+   * - release-1.5
+     - ddc736d
+     - sign-off, FAIL (clocks: one clock pin 154.77 ps at typical, limit 150 ps; mutants)
+     - +0.063 (sign-off)
+     - not read
+     - +0.099
+     - none
+     - 0
+     - 1.332 mm2
+     - ``signoff_7_release_1_5.rst``
+   * - release-1.5b
+     - 7e61c61 (ECO of run release-1.5's routed database)
+     - sign-off, FAIL (electrical: fanout 9 at one clock leaf buffer, limit 8; mutants)
+     - +0.063 (sign-off)
+     - not read
+     - +0.099
+     - none
+     - 0
+     - 1.332 mm2
+     - ``signoff_7_release_1_5.rst``
 The cell count by unit of the first synthesis is in the plan, section "Size
 and floorplan". The checks that the project writes were each run once on a
 bad input; ``checks_on_bad_inputs.rst`` lists them.
