@@ -11,7 +11,7 @@ ten SRAM macros (six 256x48 sample buffers, four 256x64 history memories).
 
 ![Layout](runs/griffon_bre_routed.png)
 
-The picture is the routed database of run release-1.4 (its final DEF
+The picture is the routed database of run release-1.5b (its final DEF
 drawn by `tools/layout_picture.py`): the six buffer columns, the history row
 on the south edge with the central channel for the record pins, and the
 Metal5 wires (yellow) that cross the columns. `runs/griffon_bre_placed.png`
@@ -19,107 +19,60 @@ shows the placement of run b6 (`make picture`).
 
 ## Status
 
-Release 1.4 is the RTL of release 1.3 (commit 190e2a4) laid out with the
-power grid of commit bf437a6, in run release-1.4: `SIGNOFF_RECORD=1 make
-signoff` in a clean checkout of bf437a6 with an empty build folder
-(`runs/signoff_6_release_1_4.rst`). It is not signed off. Sign-off printed `SIGNOFF OPEN griffon_bre (not
-signed off): 28 passed; open: mutants`, and the project's scripts
-`signoff: 17 passed, 1 failed`: the pin-load script failed on
-`rec_data[10]`, whose load in the slow view is 11.0 fF against the limit of
-10 fF, 7.4 fF of it coupling to the wires routed beside it (see Open). The
-mutant check caught 25 of 30 in its draw over all modules against a bar of
-26; `signoff/pending` lists that miss. The commits after bf437a6 carry
-records, this README and documents only. The figures below are from run
-release-1.4 unless a row names another run.
+Release 1.5 is the design at commit 7e61c61. Its layout comes from two
+runs (`runs/signoff_7_release_1_5.rst`). Run release-1.5, a clean
+`SIGNOFF_RECORD=1 make signoff` of commit ddc736d with an empty build
+folder, built the flow to the routed database. Run release-1.5b made the
+two ECO rounds again on that database with the ECO of commit 7e61c61,
+which moves a register off a clock trunk net, and then ran
+`tools/checks.sh signoff` at that commit. Between the two commits only the
+ECO script, the bench, the floorplan check and records changed; the flow's
+scripts before the ECO are the same. The commits after 7e61c61 carry
+records, this README and documents only.
 
-Release 1.4 differs from 1.3 in the power grid alone: a column bridge (a
-buffer column's Metal5 supply stripe extended to the nearest TopMetal1
-strap of its net) that ends less than 0.24 um from a core Metal5 strap of
-its net is joined to it (`flow/bridge_conflicts.tcl`), as rule M5.e needs
-beside lines wider than 0.39 um over a parallel run of more than 1.0 um.
-Release 1.3's layout breaks M5.e at eight such places (0.215 um over
-2.2 um), which sign-off's `drc` does not report: the kit's KLayout deck
-that it runs makes no marker where both lines of a pair are wide.
-`tools/wide_spacing.py` checks Mn.e on Metal2 to Metal5 in `make signoff`;
-it printed `WIDE SPACING FAIL 8` on the GDS of run release-1.3c (a clean
-`make signoff` of commit 990f69c, with run release-1.3b's sign-off
-figures) and `WIDE SPACING PASS` on run release-1.4's. Bench run
-`clk_reset` reads ENGINE around a `clk` reset of an idle engine, which
-catches a reset value of all ones in the search control's drain count.
+Release 1.5 is not signed off. Run release-1.5b's sign-off printed
+`SIGNOFF FAIL griffon_bre (not signed off): 27 passed; failed: electrical;
+open: mutants`, and the project's scripts `signoff: 17 passed, 1 failed`.
+The failed step is sign-off's own run; every other script passed, the pin
+loads among them. The leaf clock buffer to which the ECO moved a register
+drives 9 pins against sign-off's fanout limit of 8. The mutant check caught 25 of 30 in its draw over all
+modules against a bar of 26. `signoff/pending` lists both misses; with it,
+`signoff run --only lock,electrical` on the same database printed `open:
+electrical`. Every figure below is from run release-1.5b unless its row
+names another run.
 
-Release 1.3 (runs release-1.3 and release-1.3b,
-`runs/signoff_5_release_1_3.rst`) was not signed off (mutants). Its
-sign-off on run release-1.3b printed `SIGNOFF OPEN griffon_bre (not signed
-off): 28 passed; open: mutants`. Run release-1.3 had failed `slack` in the
-shift mode (recovery from `rst_n` through the test bypass, -1.116 ns at 93
-endpoints), which the ECO of commit 35ad974 repairs in the shift mode's
-case analysis.
+Releases 1.1 (commit 86d628d, run release-1.1b) and 1.0 (commit 0d0f130,
+run release) were signed off, with SIGNOFF PASS and the project's scripts
+passing; releases 1.2 to 1.4 were not (mutants, and in 1.4 the pin load of
+`rec_data[10]`). `runs/runs.rst` lists their commits and runs.
 
-Release 1.3 changes one reset behaviour of 1.2: registers 0x10 to 0x15
-read during a `clk` reset hold one state of the `clk` domain, the one
-before the reset, in every register. The snapshot's held copy loads only
-from registers that change at clock edges (the status counters and copies
-of the search number, the running and waiting flags and the BIST results,
-on the clocked reset) and not from the first `clk` edge after `rst_n`
-falls. In release 1.2 a `rst_n` just before a capture edge could leave a
-mix: the snapshot cut (`tests/resets/run.sh snapshot`) read ENGINE
-0000003f, LOCKS 0, FINES 5 for a state of 0000003f, 5, 5 on the netlist
-after clock tree synthesis of release 1.2 with placement parasitics, at
-0.60 ns before the edge, and passes on release 1.3 (below).
+The chip team receives the GDS, the LEF abstract with antenna data on its
+pins, Liberty views at the slow, typical and fast corners, the netlist,
+SPEF per corner and hand-off SDCs for each mode and corner (`make views`),
+with the integration notes (`doc/integration.rst`) and the pin table
+(`doc/integration_ports.rst`).
 
-Release 1.2 (commit db461fc, runs release-1.2 and release-1.2b,
-`runs/signoff_4_release_1_2.rst`) was not signed off (mutants). It changed
-two reset behaviours of 1.1, each with a test that fails on 1.1: `rst_n` in
-mid-March lets `A_BIST_EN` fall two idle cycles after the last access
-(bench run `mbist_fault`), and a `ctl_rst_n` just before a commit's
-acknowledging edge leaves the committed set old or new in every bit
-(`tests/resets/run.sh commit`).
-
-Release 1.1 is the design at commit 86d628d, signed off in run
-release-1.1b (`runs/signoff_3_release_1_1.rst`): SIGNOFF PASS and
-`signoff: 14 passed, 0 failed`, and `signoff run --release` SIGNOFF PASS
-with `signoff/pending` empty. Release 1.0 is the design at commit 0d0f130,
-signed off in run release (`runs/signoff_2_closing.rst`). Both stay
-buildable from their commits.
-
-Since 1.0 the chip team also receives:
-
-- each corner's parasitics, extracted from the final database by `make
-  parasitics`, which the ECO, the clock and SRAM scripts and the views read
-- hand-off SDCs for each mode and corner with plain port delays, made by
-  `tools/handoff_sdc.tcl` and read alone in a bare timing session
-- one mean clock arrival for each clock and corner in the SDCs, the views and
-  the notes, and the port timing of the views with the 5% derates, beside
-  sign-off's port slack
-- every port's buffer or input register at its pin, a buffer at each clock
-  pin, the scan chains in bands that start and end at the west end, and 44
-  groups of spare cells over every section
-  (`runs/spares_1_spare_cells_and_port_cells.rst`,
-  `runs/rehearsal_1_port_pins.rst`)
-- pin loads that the chip can count on, held on the views by
-  `tools/pin_loads.py`, and the current through each supply tap (`make
-  tap-currents`)
-
-| target | specification | measured in run release-1.4 (commit bf437a6) | from |
+| target | specification | measured in run release-1.5b (commit 7e61c61) | from |
 |---|---|---|---|
-| main clock, every mode | 7.299 ns (137 MHz) | setup +0.051 ns (slow corner, func and mbist), shift recovery +0.577 ns; hold +0.062 ns (fast corner) | signoff `slack` |
+| main clock, every mode | 7.299 ns (137 MHz) | setup +0.063 ns (slow corner, func and mbist), shift +0.228 ns; hold +0.099 ns (fast corner) | signoff `slack` |
 | lock record latency | at most 15 cycles | 14 cycles | bench `workload` in signoff |
 | throughput | at least 1.0 sample per cycle | 1.0 | bench `workload` in signoff |
 | branches | 6 to 8 | 6 | RTL |
-| cells | about 32,000; the `size` check allows 96,000 (1.5 times its setting of 64,000) | 60,884 synthesised cells with buffers and ties aside (64,545 with them), 83,336 placed | signoff `size`, `placement` |
+| cells | about 32,000; the `size` check allows 96,000 (1.5 times its setting of 64,000) | 60,866 synthesised cells with buffers and ties aside (64,527 with them), 83,258 placed | signoff `size`, `placement` |
 | outline | 4:1, die at most 3,615,000 um2 | die 3,764.16 x 960.12 um (3,614,045 um2), core 3,744 x 937.44 um (3.99:1) | signoff `goals`, `placement` |
-| utilization | 52% at the start | 60.7% of the core after routing, macros included, 1.333 mm2 of standard cells | signoff `placement` |
-| clock insertion delay | at most 3.0 ns | 2.318 ns slow, 1.044 ns fast | `make clock` |
-| clock skew | at most 0.6 ns | 0.395 ns slow, 0.190 ns fast, SRAM clock pins included | `make clock` |
-| port registers | within 300 ps of the mean clock arrival | 0.150 ns slow, 0.076 ns fast | `make clock` |
-| SRAM interface | no hold miss at either corner | input hold +0.252 ns slow, +0.062 ns fast; read paths +0.053 ns or more at the slow corner | `make macro` |
+| utilization | 52% at the start | 60.7% of the core after routing, macros included, 1.332 mm2 of standard cells | signoff `placement` |
+| clock insertion delay | at most 3.0 ns | 2.545 ns slow, 1.150 ns fast | `make clock` |
+| clock skew | at most 0.6 ns | 0.483 ns slow, 0.215 ns fast, SRAM clock pins included | `make clock` |
+| clock pin slew | at most 150 ps at typical | 81.6 ps | signoff `clocks` |
+| port registers | within 300 ps of the mean clock arrival | 0.136 ns slow, 0.070 ns fast | `make clock` |
+| SRAM interface | no hold miss at either corner | input hold +0.315 ns slow, +0.099 ns fast; read paths +0.063 ns or more at the slow corner | `make macro` |
 | port budgets | 2.9 ns in, 3.3 ns out, 11 ns register port, from the mean clock arrival | met in every mode at the slow and fast corners on the Liberty views | `make port-timing` |
-| pin loads | the interface specification's limits | largest input 7.7 fF (`rec_ready`); output `rec_data[10]` 11.0 fF at slow, over its 10 fF limit (missed, see Open) | `tools/pin_loads.py` |
+| pin loads | the interface specification's limits | largest input 6.0 fF (`rec_ready`), largest output 5.3 fF (`rec_data[62]`) at slow | `tools/pin_loads.py` |
 | setup uncertainty, hold | 0.22 ns, 50 ps | in every mode's SDC | signoff `sdc` |
-| slew, capacitance, fanout | Liberty's limits | none over | signoff `electrical` |
-| power, power virus | | 147.0 mW (52.2 mW clock) | signoff `power` |
-| static IR drop | 1.6% per rail at the virus power, taps as the only sources | 1.510% VDD (18.1 mV), 1.395% VSS | signoff `ir` |
-| tap currents | | 22.6 to 26.4 mA a tap at the virus power | `make tap-currents` |
+| slew, capacitance, fanout | Liberty's limits, fanout 8 | fanout 9 at `clkbuf_leaf_38_clk_regs` in every mode and corner (missed, listed in `signoff/pending`); no slew or capacitance over | signoff `electrical` |
+| power, power virus | | 146.1 mW (51.5 mW clock) | signoff `power` |
+| static IR drop | 1.6% per rail at the virus power, taps as the only sources | 1.475% VDD (17.7 mV), 1.394% VSS | signoff `ir` |
+| tap currents | | 22.6 to 26.2 mA a tap at the virus power | `make tap-currents` |
 | DRC, LVS, antenna | clean | clean, the kit's extra DRC rules included; Mn.e (wide-line spacing) on Metal2 to Metal5 clean | signoff `drc`, `lvs`, `antenna`; `tools/wide_spacing.py` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff `coverage` |
 | mutants | 85% of 30, 70% of 20 | 83.3% (missed, listed in `signoff/pending`) and 90% | signoff `mutants` |
@@ -127,107 +80,101 @@ Since 1.0 the chip team also receives:
 | reset assertion | committed set old or new in every bit; registers 0x10 to 0x15 during a `clk` reset one state in every bit | commit cut: new set at all 40 offsets from 0.1 to 4.0 ns; snapshot cut: the state before the reset at all 61 offsets from 0 to 3 ns, on the final netlist | `tests/resets/run.sh` |
 | hand-off SDCs | read alone by a chip | all nine read in a bare OpenSTA session, 197 ports each | `tools/handoff_check.sh` |
 
-The views' port slack beside sign-off's in run release-1.3b is in
-`runs/views_3_port_slack_tables.rst` (2,028 of 2,364 port sides with a
-slack in both; outputs within -0.121 ns, inputs with a budget within +0.120
-ns).
+The views' port slack beside sign-off's, port by port, is in
+`runs/views_4_port_slack_tables.rst` (run release-1.5b).
 
 Closed:
 
 - specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
   (`doc/design_review.rst`, DR-1 to DR-17 and HR-1 to HR-7)
 - RTL of every unit at full size, and the bench with its bit-exact reference
-  model: all runs pass on the RTL and on the synthesised and final netlists
-  (gatesim) in run release-1.4
-- coverage (99.6% of lines, 99.2% of branches) and the control mutants
-  (18 of 20)
-- the reset orders: `rst_n` alone, `ctl_rst_n` alone, both, and `ctl_rst_n`
-  released before, during and after the `clk` reload (bench runs
-  `clk_reset` and `ctl_reset`, on the RTL and on both netlists), and a
-  `clk` reset of an idle engine, in which ENGINE never shows a search
-  running or draining (`clk_reset`; it fails on a drain count whose reset
-  value is all ones)
+  model: every run passes on the RTL and on the synthesised and final
+  netlists (gatesim)
+- coverage and the control mutants
+- the reset orders: `rst_n` alone, `ctl_rst_n` alone, both together, and
+  `ctl_rst_n` released before, during and after the `clk` reload (bench
+  runs `clk_reset` and `ctl_reset`); `ctl_rst_n` falling from 40 ns before
+  to 10 ns after the edge at which the `clk` domain leaves a reset of eight
+  cycles, with the register reset values active after every fall before
+  that edge and the committed set after every later one (`ctl_reset`; a
+  fall within 0.5 ns of the edge is not judged)
 - the reset assertion: `rst_n` in mid-March (bench run `mbist_fault`), a
-  commit cut by `ctl_rst_n` at 0.1 to 4.0 ns before its edge, and a
-  snapshot cut by `rst_n` at 0 to 3 ns before the capture edge, on the final
-  netlist with its extracted cell delays (`tests/resets/run.sh`); the
-  snapshot cut fails on release 1.2's netlist after clock tree synthesis
-  and passes on release 1.3's (`runs/signoff_5_release_1_3.rst`)
-- in run release-1.4: setup and hold in func, shift and mbist at every
-  corner, slew, capacitance and fanout, clock skew and insertion, static IR
-  drop with the five taps per rail as the only sources, DRC (the kit's extra
-  rules included), the wide-line spacing Mn.e on Metal2 to Metal5
-  (`tools/wide_spacing.py`), LVS, routing, antenna, grid, macros, power, clocks,
-  crossings, equivalence, constraints, SRAM input hold and read paths, the
-  scan shift through all 16 chains, the four-state reset check, the memory
-  BIST of every macro on the final netlist, the commit cut, the views and
-  their port timing, the hand-off SDCs and their bare-session check, the
-  input pin loads, the tap currents, the port cells, chain ends and spare
-  cells
+  commit cut by `ctl_rst_n` and a snapshot cut by `rst_n` on the final
+  netlist with its extracted cell delays (`tests/resets/run.sh`)
+- in run release-1.5b: setup and hold in func, shift and mbist at every
+  corner, the clock-pin slew at typical, slew and capacitance,
+  clock skew and insertion, static IR drop with the five taps per rail as
+  the only sources, DRC (the kit's extra rules included), the wide-line
+  spacing Mn.e on Metal2 to Metal5 (`tools/wide_spacing.py`), LVS,
+  routing, antenna, grid, macros, power, clocks, crossings, equivalence,
+  constraints, SRAM input hold and read paths, the scan shift through all
+  16 chains, the four-state reset check, the memory BIST of every macro on
+  the final netlist, the commit and snapshot cuts, the views and their port
+  timing, the hand-off SDCs and their bare-session check, the pin loads of
+  every port at slow and fast, the tap currents, the port cells (each
+  within 40 um of its pin), chain ends and spare cells
 - releases 1.1 (run release-1.1b) and 1.0 (run release)
 
 Open:
 
-- release 1.4 is not signed off: sign-off's `mutants` caught 25 of 30 in
+- the fanout of `clkbuf_leaf_38_clk_regs`, 9 against 8 in every mode and
+  corner (`signoff/pending`). The ECO moves a register whose clock pin is
+  over 120 ps at slow from a clock trunk net to the nearest leaf buffer of
+  that net, and does not yet pass over a leaf buffer that already drives 8
+  pins; run release-1.5b moved branch 0's `derotator.partial_sum_i[10]`
+  onto one
+- release 1.5 is not signed off: sign-off's `mutants` caught 25 of 30 in
   its draw over all modules, against a bar of 26 (`signoff/pending`). The
-  survivor that release 1.2 added is `bre_sram_capture.sv`'s `!bist_en`
-  stuck at 0, which sign-off proved equivalent in release 1.1 and now leaves
-  undecided at its prover's CPU limit. No input that the specification
-  allows tells it apart (below), and the design and the draw stay as they
-  are
-- the pin load of `rec_data[10]` in run release-1.4: 11.0 fF in the slow
-  view against the interface specification's 10 fF for an output's own
-  load (8.7 fF at fast). Of its net's 11.03 fF in the slow SPEF, 3.65 fF is
-  coupling to `rec_data[11]` and 3.77 fF to the net of `rec_data[0]`'s
-  register, routed beside it; the ECO holds no pin-load limit, and no
-  repair was made
-- thinner margins than release 1.3 (run release-1.3c): setup +0.051 ns at
-  slow in func and mbist (was +0.064), hold +0.062 ns at fast (was
-  +0.117), at `history/macros[1]`'s `A_DIN[49]`, and the SRAM read paths
-  +0.053 ns (was +0.064)
-- `signoff run --release` was not run on release 1.4, because it allows
+  survivors and the reasons that no allowed input tells them apart are
+  listed below; the design and the draw stay as they are
+- thin margins: setup +0.063 ns at slow in func and mbist, hold
+  +0.099 ns at fast, the SRAM read paths +0.063 ns, and IR drop on VDD
+  17.7 mV against 19.2 mV
+- `signoff run --release` was not run on release 1.5, because it allows
   nothing open
 - sign-off's `drc` runs the kit's KLayout deck, which reports no Mn.e pair
   whose two lines are both wider than 0.39 um; `tools/wide_spacing.py`
   stands in for that rule alone, and the deck's other rules written the
   same way (Mn.f among them) were not examined
+- the output buffers are fixed at the end of placement, and a repair
+  before the ECO that sized one up would leave it over its fixed neighbour
+  (only the ECO legalizes a resized buffer again). In run release-1.5 five
+  of them (`mbist_done`, `rec_data[5]`, `rec_data[25]`, `rec_data[33]`,
+  `scan_out[3]`) lost their fixed status in the global and detailed route
+  stages without moving; the step that released them was not traced
+- the sweep of `ctl_rst_n` in `ctl_reset` tells the two sets apart by
+  THRESHOLD alone (a lock record in the first window or none), so a
+  committed set that mixed the two would pass as the reset values; each
+  fall meets `ctl_clk` at whatever phase it lands on; and `rst_n` falling
+  just before the `ctl_clk` domain leaves reset is not swept
 - the snapshot's capture guard (`early_rst_n`) relies on the reset reaching
   every source of the held copy after it reaches the synchronizer's
-  `second_seen` register; no timing check covers that order. On the final
-  netlist of release 1.2 the snapshot cut found no window at all (0 to 3.05
-  ns by 0.05, 1.30 to 1.65 ns by 0.01), where OpenSTA places one at about
-  1.4 to 1.6 ns: the simulation leaves out wire delays, so it shows the
-  fault only on the netlist after clock tree synthesis
-- on the synthesised netlists the snapshot bench's fine estimator made no
-  record in Icarus and the engine did not drain (both designs; not traced)
-- the block takes 1.89% of the 2% (1.510% in run release-1.4 times 1.25) of IR drop on VDD at 1.25 times the
-  virus power, measured from the taps, which leaves little for the chip's
-  trunks and TopVia2 landings (`doc/integration.rst`, "IR share")
-- margins that are thin: setup +0.051 ns at slow in func and mbist, hold
-  +0.062 ns at fast, IR drop on VDD 18.1 mV against 19.2 mV (run
-  release-1.4)
+  `second_seen` register; no timing check covers that order, and the
+  snapshot cut simulates without wire delays
+- on the synthesised netlist the snapshot cut's fine estimator makes no
+  record in Icarus and the engine does not drain (not traced)
+- the block takes 1.84% of the 2% of IR drop on VDD at 1.25 times the
+  virus power (1.475% times 1.25), measured from the taps, which leaves
+  little for the chip's trunks and TopVia2 landings (`doc/integration.rst`,
+  "IR share")
 - the `clk` scan chains start and end far from their pins, at the nearest
-  flops of their bands east of the register port section (307 to 475 um in
-  run release-1.4); only the `ctl_clk` chain lies near its pins (the pins'
-  own buffers stand at the pins)
+  flops of their bands east of the register port section (298 to 457 um on
+  the placement of run release-1.5); only the `ctl_clk` chain lies near its
+  pins (the pins' own buffers stand at the pins)
 - the size, 1.9 times the plan's estimate of about 32,000 cells
   (`doc/plan.rst`, "Size and floorplan")
 - the SRAMs inside, which DRC and LVS take as black boxes, their timing
   models and the typical-only figures (power, IR), which are estimates
   (`doc/integration.rst`, "Estimates")
-- the integration notes (`doc/integration.rst`), the pin table
-  (`doc/integration_ports.rst`) and the views' port slack tables
-  (`runs/views_3_port_slack_tables.rst`) give run release-1.3b's figures;
-  run release-1.4's views and reports were not written into them
 - the hand-off SDCs count input and output delays from the mean clock
   arrival, where sign-off counts an input's maximum and an output's setup
   from its reference register's late arrival, so they are less strict on
-  inputs at the slow corner than sign-off (by up to 0.108 ns on `clk` and
-  0.037 ns on `ctl_clk` in run release-1.3b)
+  inputs at the slow corner than sign-off (`doc/integration.rst`, "Hand-off
+  SDCs", gives the spread)
 - the reset bounds (`set_max_delay -ignore_clock_latency` from `rst_n` and
   `ctl_rst_n`) can be checked only by sign-off, since the views fold the
   clock latency into one arc for every mode
-- the mode SDCs for sign-off still read `/opt/signoff/sdc.tcl` from the
+- the mode SDCs for sign-off read `/opt/signoff/sdc.tcl` from the
   machine's sign-off installation; the hand-off SDCs read no file
 - the changes of `test_mode`, `scan_en` and `mbist_en` are timed in no mode,
   and the flow's SDC, which leaves them free, reads negative setup slack on
@@ -241,14 +188,13 @@ Open:
 Mutants that survive the bench, each with the reason that no input tells it
 apart from the design, read from the RTL and not proved:
 
-- `bre_sram_capture.sv`'s `!bist_en` stuck at 0 in `func_read_issued` (new
-  with release 1.2): it changes the capture only for a functional read while
-  `A_BIST_EN` is high. The functional side is blocked from four cycles before
-  `A_BIST_EN` rises to four after it falls, and a `rst_n` that drops the
-  block holds the functional side in reset until after `A_BIST_EN` has
-  fallen. Only a change of `test_mode` in that window, which the
-  specification forbids outside stopped clocks or asserted resets, would
-  release it early
+- `bre_sram_capture.sv`'s `!bist_en` stuck at 0 in `func_read_issued`: it
+  changes the capture only for a functional read while `A_BIST_EN` is high.
+  The functional side is blocked from four cycles before `A_BIST_EN` rises
+  to four after it falls, and a `rst_n` that drops the block holds the
+  functional side in reset until after `A_BIST_EN` has fallen. Only a
+  change of `test_mode` in that window, which the specification forbids
+  outside stopped clocks or asserted resets, would release it early
 - the BIST enable falling one cycle earlier (`bre_mbist.sv`, `count ==
   3'd1` inverted), which the macro's rule allows
 - the fine compute stage's busy test and offset enable, and the fine
@@ -261,10 +207,6 @@ apart from the design, read from the RTL and not proved:
   it. The set is the same, and only the cycle at which the reload ends
   moves, when both resets meet a commit handshake. The specification does
   not fix that cycle, so no check written from it tells the two apart
-
-Peak select's `!cancel` and the history's `win_first` test, which survived
-in release 1.1 with their reasons given there, were not drawn in release
-1.2's control draw.
 
 ## Use
 
@@ -287,32 +229,29 @@ their own: `make synth`, `floorplan`, `place`, `cts`, `route` and `gds`.
 result (into `base_eco_eco`), and then `tools/checks.sh signoff` on the
 second round's result. That extracts the second round's parasitics (`make
 parasitics`), starts the whole `signoff run` (every check, mode and corner)
-in the background, and beside it runs the
-four-state check, the scan shift simulation through all 16 chains
-(`tests/scan/run.sh`), the memory BIST of each macro on the final netlist
-(`tests/mbist/run.sh`), the commit cut by `ctl_rst_n` on the final netlist
-with its slow parasitics (`tests/resets/run.sh`), the clock script at both
-corners (`make clock`), the
-SRAM interface script at both corners (`make macro`), the floorplan check,
-the hand-off views (`make views`: GDS, LEF with antenna data on its pins,
-Liberty at the slow, typical and fast corners from each corner's own
-parasitics, netlist, SPEF per corner and the hand-off SDCs for each mode and
-corner in `build/views`), the hand-off SDCs read alone in a bare OpenSTA
-session (`tools/handoff_check.sh`), the pin loads of the views
+in the background, and beside it runs the four-state check, the scan shift
+simulation through all 16 chains (`tests/scan/run.sh`), the memory BIST of
+each macro on the final netlist (`tests/mbist/run.sh`), the commit and
+snapshot cuts on the final netlist with its slow parasitics
+(`tests/resets/run.sh`), the clock script at both corners (`make clock`),
+the SRAM interface script at both corners (`make macro`), the floorplan
+check, the hand-off views (`make views`), the hand-off SDCs read alone in a
+bare OpenSTA session (`tools/handoff_check.sh`), the pin loads of the views
 (`tools/pin_loads.py`) and the wide-line spacing Mn.e of the final GDS on
-Metal2 to Metal5 (`tools/wide_spacing.py`). When sign-off's run ends, its output is printed, and
-the two scripts that read its results follow: the tap currents (`make
-tap-currents`) and the port timing of the views in a chip top of one
-instance beside sign-off's port slack (`make port-timing`). Every step runs
-even when an earlier one fails, and it prints `signoff: N passed, N failed`
-last. `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`.
-`FLOW_VARIANT` selects another build folder.
+Metal2 to Metal5 (`tools/wide_spacing.py`). When sign-off's run ends, its
+output is printed, and the two scripts that read its results follow: the
+tap currents (`make tap-currents`) and the port timing of the views in a
+chip top of one instance beside sign-off's port slack (`make
+port-timing`). Every step runs even when an earlier one fails, and it
+prints `signoff: N passed, N failed` last. `SIGNOFF_RECORD=1` records the
+figures in `runs/signoff.csv`. `FLOW_VARIANT` selects another build folder.
 
 `make eco` repairs the routed database of `FLOW_VARIANT` (nets still over a
 slew or capacitance limit, fanout, setup with `test_mode` and `scan_en` held
-at 0, and hold with both free) on its own extraction at the slow and fast corners (`make
-parasitics`, `tools/extract.tcl`: the kit's rules and the technology LEF's
-cut resistances, capacitance times 1.12 at slow and 0.88 at fast) into the variant `FLOW_VARIANT_eco`, and finishes it to GDS
+at 0, and hold with both free) on its own extraction at the slow and fast
+corners (`make parasitics`, `tools/extract.tcl`: the kit's rules and the
+technology LEF's cut resistances, capacitance times 1.12 at slow and 0.88
+at fast) into the variant `FLOW_VARIANT_eco`, and finishes it to GDS
 (`flow/eco.tcl`).
 
 Build products go to `build/`, which may be a link to a larger disk.
@@ -322,8 +261,8 @@ Build products go to `build/`, which may be a link to a larger disk.
 - `signoff`, the machine's sign-off command, which judges the design
 - OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`)
 - Verilator 5 for the bench, Icarus Verilog 13 for the four-state check, the
-  scan shift simulation and the commit-cut simulation, and OpenSTA (`sta`,
-  with OpenROAD) for that simulation's SDF
+  scan shift simulation and the reset cuts, and OpenSTA (`sta`, with
+  OpenROAD) for their SDF
 - KLayout (its Python module) for the layout picture and the wide-line
   spacing check
 - the IHP SG13G2 PDK with its SRAM macros, from `$PDK_ROOT`
